@@ -131,7 +131,8 @@ new connection.
 ``s_axis_tkeep`` must be all ones, or contiguous from byte 0 on a beat with ``s_axis_tlast``. A last beat may have
 ``s_axis_tkeep`` equal to zero, which ends the packet with no further bytes. Any other beat is malformed: its bytes are
 dropped and counted in ``DROPPED_BYTES`` and ``MALFORMED_BEATS``, and the beat still goes to its engine as a zero-byte
-beat with its last flag, slot and new-flow flag, so that a packet boundary is never lost.
+beat with its last flag, slot and new-flow flag, so that a packet boundary is never lost. Dropped bytes take no
+offset in the packet.
 
 ``s_axis_tready`` is low while the core reset is asserted, and otherwise falls only while the ingress buffer is full.
 ``s_axis_engine_ready[k]`` is a register output. When it is set in a cycle, a beat for engine k transferred in that
@@ -330,8 +331,12 @@ allowed. Any other address is refused.
      - RW, halted
      - [7:0] next state, [8] match, [9] handoff, [15:10] tail entry state
 
-After the core reset every register and table entry reads as 0, except that ``STATUS[1]`` rises when the context memory
-has been initialized. The tables are not cleared by the reset: their content is unknown until software writes them.
+After the core reset every register reads as 0, except that ``STATUS[1]`` rises when the context memory has been
+initialized. The tables are memories and the reset leaves them as they were, so after power-up their content is unknown
+until software writes them, and after a later reset they keep what was written. A write to ``STATUS`` is refused.
+
+An engine counts as running from the core reset until a halt has taken effect, and again from the write that resumes
+it. An engine whose halt has been asked for but has not yet taken effect is still running.
 
 Halt
 ~~~~
