@@ -1,0 +1,88 @@
+# rxe_cluster flow through placement. Included from the project's Makefile and run from the project root.
+
+CLUSTER_BUILD ?= build/rxe_cluster
+CLUSTER_FLOW := flow/cluster
+CLUSTER_SDC := constraints/rxe_cluster.sdc
+CLUSTER_THREADS ?= 4
+
+# The engine and the SRAM wrappers inside it stay out: the engine is read from its views
+CLUSTER_RTL ?= rtl/rxe_pkg.sv \
+               $(filter-out rtl/lib/rxe_sram_%,$(sort $(wildcard rtl/lib/*.sv))) \
+               $(sort $(wildcard rtl/cluster/*.sv))
+
+# Engine views from the engine flow, the timing views from its placed database
+ENGINE_VIEWS ?= build/rxe_engine/views
+ENGINE_LEF ?= $(ENGINE_VIEWS)/rxe_engine.lef
+ENGINE_LIB_SLOW ?= $(ENGINE_VIEWS)/rxe_engine_SS.lib
+ENGINE_LIB_FAST ?= $(ENGINE_VIEWS)/rxe_engine_FF.lib
+
+# DFFHQx4 has no scan twin, and the platform's own list must be repeated when it is overridden
+CLUSTER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+CLUSTER_ENV = CLUSTER_BUILD=$(CLUSTER_BUILD) CLUSTER_SDC=$(CLUSTER_SDC) \
+              ENGINE_LEF=$(ENGINE_LEF) ENGINE_LIB_SLOW=$(ENGINE_LIB_SLOW) ENGINE_LIB_FAST=$(ENGINE_LIB_FAST) \
+              CLUSTER_DONT_USE='$(CLUSTER_DONT_USE)' TMPDIR=/tmp
+
+CLUSTER_ORFS = $(CLUSTER_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(CLUSTER_FLOW)/config.mk WORK_HOME=$(CLUSTER_BUILD)/orfs \
+               CLUSTER_RTL='$(CLUSTER_RTL)' NUM_CORES=$(CLUSTER_THREADS) DONT_USE_CELLS='$(CLUSTER_DONT_USE)'
+CLUSTER_SYNTH_RESULTS = $(CLUSTER_BUILD)/orfs/results/asap7/rxe_cluster/base
+
+cluster_openroad = mkdir -p $(CLUSTER_BUILD)/logs && $(CLUSTER_ENV) openroad -exit -no_init -threads $(CLUSTER_THREADS) \
+                   -log $(CLUSTER_BUILD)/logs/$(1).log $(CLUSTER_FLOW)/$(2).tcl
+
+# Each stage re-runs only when the content of its inputs changed. A stage's hash covers its own
+# inputs and the hash of the stage before it, and is rewritten only when it differs.
+CLUSTER_COMMON := $(CLUSTER_FLOW)/views.tcl $(CLUSTER_SDC) $(ENGINE_LEF) $(ENGINE_LIB_SLOW) $(ENGINE_LIB_FAST)
+cluster_inputs_synth := $(CLUSTER_RTL) $(CLUSTER_FLOW)/config.mk $(CLUSTER_SDC) $(ENGINE_LEF) $(ENGINE_LIB_SLOW)
+cluster_inputs_floorplan := $(CLUSTER_BUILD)/hash/synth $(CLUSTER_COMMON) $(CLUSTER_FLOW)/floorplan.tcl
+cluster_inputs_engines := $(CLUSTER_BUILD)/hash/floorplan $(CLUSTER_COMMON) $(CLUSTER_FLOW)/engines.tcl
+cluster_inputs_pins := $(CLUSTER_BUILD)/hash/engines $(CLUSTER_COMMON) $(CLUSTER_FLOW)/pins.tcl
+cluster_inputs_pdn := $(CLUSTER_BUILD)/hash/pins $(CLUSTER_COMMON) $(CLUSTER_FLOW)/pdn.tcl
+cluster_inputs_place := $(CLUSTER_BUILD)/hash/pdn $(CLUSTER_COMMON) $(CLUSTER_FLOW)/place.tcl
+
+.PHONY: cluster-force
+$(CLUSTER_BUILD)/hash/%: cluster-force
+	@mkdir -p $(@D)
+	@sha256sum $(cluster_inputs_$*) > $@.new
+	@echo 'CLUSTER_DONT_USE=$(CLUSTER_DONT_USE) CLUSTER_THREADS=$(CLUSTER_THREADS)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "cluster: $* inputs changed"; fi
+
+$(CLUSTER_BUILD)/1_synth.v: $(CLUSTER_BUILD)/hash/synth
+	$(CLUSTER_ORFS) clean_synth
+	$(CLUSTER_ORFS) do-yosys-canonicalize do-yosys
+	cp $(CLUSTER_SYNTH_RESULTS)/1_2_yosys.v $@
+
+$(CLUSTER_BUILD)/2_1_floorplan.odb: $(CLUSTER_BUILD)/hash/floorplan
+	$(call cluster_openroad,2_1_floorplan,floorplan)
+
+$(CLUSTER_BUILD)/2_2_engines.odb: $(CLUSTER_BUILD)/hash/engines
+	$(call cluster_openroad,2_2_engines,engines)
+
+$(CLUSTER_BUILD)/2_3_pins.odb: $(CLUSTER_BUILD)/hash/pins
+	$(call cluster_openroad,2_3_pins,pins)
+
+$(CLUSTER_BUILD)/2_4_pdn.odb: $(CLUSTER_BUILD)/hash/pdn
+	$(call cluster_openroad,2_4_pdn,pdn)
+
+$(CLUSTER_BUILD)/3_place.odb: $(CLUSTER_BUILD)/hash/place
+	$(call cluster_openroad,3_place,place)
+
+# The hash files order the stages, and each stage also needs the database before it
+$(CLUSTER_BUILD)/hash/floorplan: $(CLUSTER_BUILD)/1_synth.v
+$(CLUSTER_BUILD)/hash/engines: $(CLUSTER_BUILD)/2_1_floorplan.odb
+$(CLUSTER_BUILD)/hash/pins: $(CLUSTER_BUILD)/2_2_engines.odb
+$(CLUSTER_BUILD)/hash/pdn: $(CLUSTER_BUILD)/2_3_pins.odb
+$(CLUSTER_BUILD)/hash/place: $(CLUSTER_BUILD)/2_4_pdn.odb
+
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-congestion cluster-check-floorplan
+cluster-synth: $(CLUSTER_BUILD)/1_synth.v
+cluster-floorplan: $(CLUSTER_BUILD)/2_4_pdn.odb
+cluster-place: $(CLUSTER_BUILD)/3_place.odb
+
+# Global routing of the placed database takes about 12 minutes, so it stays out of the stages
+cluster-congestion: $(CLUSTER_BUILD)/3_place.odb
+	$(call cluster_openroad,3_place_congestion,congestion)
+
+cluster-check-floorplan: $(CLUSTER_BUILD)/3_place.odb
+	$(CLUSTER_ENV) python3 tests/floorplan_check.py --odb $(CLUSTER_BUILD)/3_place.odb

@@ -1,0 +1,89 @@
+# rxe_engine partition: synthesis in ORFS, then floorplan, power grid, placement and views in OpenROAD
+#
+# Each stage waits on a stamp that holds a hash of its inputs' content. A stamp is rewritten only when that hash
+# changes, so a stage runs again when an input's content changes, and never for a date alone.
+
+ENGINE_BUILD := build/rxe_engine
+ENGINE_FLOW := flow/engine
+ENGINE_THREADS := 8
+ENGINE_SDC := constraints/rxe_engine.sdc
+ENGINE_RTL = rtl/rxe_pkg.sv rtl/lib/rxe_clock_gate.sv $(sort $(wildcard rtl/lib/rxe_sram_*.sv)) \
+  $(sort $(wildcard rtl/engine/*.sv))
+ENGINE_STAMPS := $(ENGINE_BUILD)/stamps
+ENGINE_LOGS := $(ENGINE_BUILD)/logs
+ENGINE_REPORTS := $(ENGINE_BUILD)/reports
+
+# The platform sets its own DONT_USE_CELLS, so the list is given on make's command line. DFFHQx4 has no scan twin.
+ENGINE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ENGINE_ORFS = TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+  DESIGN_CONFIG=$(CURDIR)/$(ENGINE_FLOW)/config.mk WORK_HOME=$(CURDIR)/$(ENGINE_BUILD)/orfs \
+  NUM_CORES=$(ENGINE_THREADS) "DONT_USE_CELLS=$(ENGINE_DONT_USE)"
+ENGINE_ORFS_RESULTS := $(ENGINE_BUILD)/orfs/results/asap7/rxe_engine/base
+ENGINE_OPENROAD = ENGINE_BUILD=$(ENGINE_BUILD) openroad -no_init -threads $(ENGINE_THREADS) -exit
+
+# $(1): input files, $(2): settings that are no file
+define engine_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.files
+	@{ cat $@.files; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: engine engine-synth engine-floorplan engine-grid engine-place engine-views engine-picture engine-force
+engine: engine-views engine-picture
+engine-synth: $(ENGINE_BUILD)/synth.v
+engine-floorplan: $(ENGINE_BUILD)/floorplan.odb
+engine-grid: $(ENGINE_BUILD)/grid.odb
+engine-place: $(ENGINE_BUILD)/placed.odb
+engine-views: $(ENGINE_BUILD)/views/rxe_engine.lef
+engine-picture: $(ENGINE_REPORTS)/placed.png
+engine-force:
+
+# Synthesis
+$(ENGINE_STAMPS)/synth: engine-force
+	$(call engine_stamp,$(ENGINE_RTL) $(ENGINE_SDC) $(ENGINE_FLOW)/config.mk,$(ENGINE_DONT_USE) $(ENGINE_THREADS))
+
+$(ENGINE_BUILD)/synth.v: $(ENGINE_STAMPS)/synth
+	@mkdir -p $(ENGINE_LOGS) $(ENGINE_REPORTS)
+	$(ENGINE_ORFS) clean_synth > $(ENGINE_LOGS)/synth.log 2>&1
+	$(ENGINE_ORFS) synth >> $(ENGINE_LOGS)/synth.log 2>&1
+	cp $(ENGINE_BUILD)/orfs/reports/asap7/rxe_engine/base/synth_stat.txt $(ENGINE_REPORTS)/synth_stat.txt
+	cp $(ENGINE_ORFS_RESULTS)/1_2_yosys.v $@
+
+# Floorplan
+$(ENGINE_STAMPS)/floorplan: $(ENGINE_BUILD)/synth.v engine-force
+	$(call engine_stamp,$< $(ENGINE_FLOW)/floorplan.tcl $(ENGINE_FLOW)/libraries.tcl)
+
+$(ENGINE_BUILD)/floorplan.odb: $(ENGINE_STAMPS)/floorplan
+	$(ENGINE_OPENROAD) $(ENGINE_FLOW)/floorplan.tcl > $(ENGINE_LOGS)/floorplan.log 2>&1
+
+# Power grid
+$(ENGINE_STAMPS)/grid: $(ENGINE_BUILD)/floorplan.odb engine-force
+	$(call engine_stamp,$< $(ENGINE_FLOW)/pdn.tcl $(ENGINE_FLOW)/libraries.tcl)
+
+$(ENGINE_BUILD)/grid.odb: $(ENGINE_STAMPS)/grid
+	$(ENGINE_OPENROAD) $(ENGINE_FLOW)/pdn.tcl > $(ENGINE_LOGS)/grid.log 2>&1
+
+# Placement at the slow corner, with scan
+$(ENGINE_STAMPS)/place: $(ENGINE_BUILD)/grid.odb engine-force
+	$(call engine_stamp,$< $(ENGINE_FLOW)/place.tcl $(ENGINE_FLOW)/libraries.tcl flow/scripts/scan.tcl $(ENGINE_SDC),)
+
+$(ENGINE_BUILD)/placed.odb: $(ENGINE_STAMPS)/place
+	$(ENGINE_OPENROAD) $(ENGINE_FLOW)/place.tcl > $(ENGINE_LOGS)/place.log 2>&1
+	sed -n '/Final congestion report/,/^Total/p' $(ENGINE_LOGS)/place.log > $(ENGINE_REPORTS)/place_congestion.txt
+
+# Views for the cluster, each corner in a session of its own
+$(ENGINE_STAMPS)/views: $(ENGINE_BUILD)/placed.odb engine-force
+	$(call engine_stamp,$< $(ENGINE_FLOW)/views.tcl $(ENGINE_FLOW)/libraries.tcl $(ENGINE_SDC),)
+
+$(ENGINE_BUILD)/views/rxe_engine.lef: $(ENGINE_STAMPS)/views
+	ENGINE_CORNER=FF $(ENGINE_OPENROAD) $(ENGINE_FLOW)/views.tcl > $(ENGINE_LOGS)/views_FF.log 2>&1
+	ENGINE_CORNER=TT $(ENGINE_OPENROAD) $(ENGINE_FLOW)/views.tcl > $(ENGINE_LOGS)/views_TT.log 2>&1
+	ENGINE_CORNER=SS $(ENGINE_OPENROAD) $(ENGINE_FLOW)/views.tcl > $(ENGINE_LOGS)/views_SS.log 2>&1
+
+# Picture of the placed engine
+$(ENGINE_STAMPS)/picture: $(ENGINE_BUILD)/placed.odb engine-force
+	$(call engine_stamp,$(ENGINE_BUILD)/placed.def $(ENGINE_FLOW)/picture.py,)
+
+$(ENGINE_REPORTS)/placed.png: $(ENGINE_STAMPS)/picture
+	QT_QPA_PLATFORM=offscreen klayout -z -rd def=$(ENGINE_BUILD)/placed.def -rd png=$@ -r $(ENGINE_FLOW)/picture.py
