@@ -400,8 +400,9 @@ Resets
 ``rst_n`` resets the core domain: the engines, the dispatch and credits, the event path, the statistics and the core
 side of the APB bridge. ``presetn`` resets the APB side of the bridge. Each may be asserted alone or both together, at
 any time, and each must stay low for at least 8 ``pclk`` cycles (80 ns). Both assert asynchronously. Their release is
-synchronized into the domain's own clock, and each also reaches the other domain through synchronizer flops, so that
-it acts there on a clock edge.
+synchronized into the domain's own clock. The core reset also reaches the APB side through synchronizer flops, so that
+it acts there on a ``pclk`` edge. ``presetn`` does not reach the core at all, because nothing that it clears is seen
+there.
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +413,10 @@ it acts there on a clock edge.
      - ``s_axis_tready``, ``s_axis_engine_ready`` and ``m_evt_valid`` are low. Events of bytes taken before the reset may
        be lost, from some point on in each engine's order. Every counter, register and context is cleared. An APB
        access that is in progress, or starts while the core is in reset, ends with ``apb_pslverr`` and is never repeated
-       into the core after the reset. Its write may or may not have taken effect before the reset cleared it.
+       into the core after the reset. Its write may or may not have taken effect before the reset cleared it. An access
+       whose response the core had already sent when ``rst_n`` fell may still end without ``apb_pslverr``, up to 3
+       ``pclk`` cycles after the fall, and its write then took effect before the reset. An access that starts in the
+       last 6 ``pclk`` cycles of a core reset may instead wait and be carried out once after it.
    * - ``presetn`` low, ``rst_n`` high
      - Traffic and events go on unchanged. ``apb_pready`` and ``apb_pslverr`` are low. An access that was in progress
        is abandoned and its request, if it reached the core, is carried out there but never repeated.

@@ -388,8 +388,8 @@ the west end. All other flops have a synchronous reset, because ASAP7 has no sca
 synchronized resets act on the following clock edges. Both clocks must run while a reset is asserted. The core reset
 reaches the engines as a registered synchronous input.
 
-Each reset also enters the other domain through two plain synchronizer flops with no asynchronous path, so that it
-asserts and releases there on that domain's clock edge. On the ``pclk`` side this means that the flops behind
+The core reset also enters the ``pclk`` domain through two plain synchronizer flops with no asynchronous path, so that
+it asserts and releases there on a ``pclk`` edge. This means that the flops behind
 ``apb_pready`` and ``apb_pslverr`` see a core reset in the same cycle. With an asynchronous path, a core reset just
 before a ``pclk`` edge could reach ``apb_pready`` and miss ``apb_pslverr``, and a dropped write would be reported as
 done.
@@ -437,8 +437,10 @@ so that the other domain's answer comes back while the first domain is still in 
    * - Total
      - 8
 
-The round trip of ``rst_n`` sets the figure. ``presetn`` takes the same minimum, which covers its own synchronizer and
-its copy in the core domain with a wide margin. Eighty nanoseconds are also 64 ``clk`` cycles, far more than the core
+The round trip of ``rst_n`` sets the figure. ``presetn`` needs no copy in the core domain, because the request toggle
+is never cleared by it, and it takes the same minimum, which covers its own synchronizer with a wide margin. In the
+test modes ``clk`` runs at 10 ns, and the round trip can then take the whole 80 ns, so an APB access across a core
+reset of minimum length is not covered in the capture and shift modes. Eighty nanoseconds are also 64 ``clk`` cycles, far more than the core
 pipelines need, since the deepest of them has eight stages.
 
 In ``test_mode`` the raw reset pins drive the synchronized resets directly. The tester then controls the reset in the
