@@ -2,7 +2,7 @@
 package rxe_pkg;
 
   // Tail array size, accepted from 24 to 48
-  localparam int TAIL_STATES = 32;
+  localparam int TAIL_STATES = 40;
 
   localparam int SLOT_BITS = 6;
   localparam int EVENT_BITS = 61;

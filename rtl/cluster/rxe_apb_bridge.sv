@@ -36,21 +36,21 @@ module rxe_apb_bridge (
     DONE
   } state_t;
 
-  // Core reset release: 2 clk edges, then at most 3 pclk edges through the synchronizer
+  // Covers a core reset release of two clk edges plus up to three pclk edges of synchronizer
   localparam logic [2:0] PATIENCE = 3'd6;
 
   state_t     state;
   logic [2:0] inactive_cycles;
-  logic   response_toggle_sync;
-  logic   outstanding;
-  logic   start;
-  logic   issue;
-  logic   refuse;
-  logic   answer;
+  logic       response_toggle_sync;
+  logic       outstanding;
+  logic       start;
+  logic       issue;
+  logic       refuse;
+  logic       answer;
 
   // Response toggle
-  // Three stages, one more than the core reset's copy: a toggle that the core reset itself
-  // moves can then never be seen before that reset is.
+  // Three stages, one more than the core reset's copy, so that a toggle moved by the core reset
+  // itself is never seen here before the reset is.
   rxe_sync #(
     .WIDTH  (1),
     .STAGES (3)
@@ -117,9 +117,10 @@ module rxe_apb_bridge (
   end
 
   // Request toggle
-  // Cleared only while the core is in reset, when the core side follows it, and never by
-  // presetn. An APB reset alone therefore leaves the toggle where the core last saw it, so the
-  // core cannot take it for a new request.
+  // It flips only when an access is issued and is cleared only while the core is in reset,
+  // when the core side follows it instead of comparing. presetn never moves it, so an APB reset
+  // alone cannot look like a new request. The clear comes at most four pclk cycles into a core
+  // reset and reaches the core side well inside the eight-cycle minimum.
   always_ff @(posedge pclk) begin
     if (!core_active) begin
       request_toggle <= 1'b0;

@@ -1,7 +1,7 @@
-// Linhares-RXE cluster: eight rxe_engine partitions along a west-to-east spine, with the
-// ingress dispatch and the APB bridge at the west end, event slices beside the engines, and the
-// event arbiter and statistics at the east end. Every path along the spine is registered at the
-// west end, at mid-spine and at the engine's own pins.
+// The Linhares-RXE cluster holds eight rxe_engine partitions along a west-to-east spine, with
+// the ingress dispatch and the APB bridge at the west end, event slices beside the engines, and
+// the event arbiter and statistics at the east end. Every path along the spine is registered
+// at the west end, at mid-spine and at the engine's own pins.
 module rxe_cluster (
   input  logic         clk,
   input  logic         rst_n,

@@ -75,7 +75,7 @@ module rxe_ingress (
   assign input_beat = {s_axis_tuser, s_axis_tlast, s_axis_tkeep, s_axis_tdata};
   assign {head_user, head_last, head_keep, head_data} = head_beat;
   assign head_engine = head_user[2:0];
-  assign skid_engine = skid_beat[BEAT_WIDTH-8:BEAT_WIDTH-10];
+  assign skid_engine = skid_beat[BEAT_WIDTH-8 -: 3];  // tuser[2:0] of the skid beat
 
   assign transfer        = s_axis_tvalid && s_axis_tready;
   assign dispatch        = head_valid && credit[head_engine] != 3'd0;

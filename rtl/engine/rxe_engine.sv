@@ -39,6 +39,13 @@ module rxe_engine
   output logic [OCCUPANCY_BITS-1:0] evt_occupancy
 );
 
+  // Reset, registered at the pin like every other input
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Chains are stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] scan_chain_in;
@@ -61,7 +68,7 @@ module rxe_engine
 
   rxe_ingress_fifo u_ingress_fifo (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
     .in_valid   (in_valid),
     .in_data    (in_data),
@@ -97,7 +104,7 @@ module rxe_engine
 
   rxe_byte_select u_byte_select (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .head_valid     (head_valid),
     .head_data      (head_data),
     .head_count     (head_count),
@@ -137,7 +144,7 @@ module rxe_engine
 
   rxe_engine_config u_config (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .cfg_valid       (cfg_valid),
     .cfg_write       (cfg_write),
@@ -174,7 +181,7 @@ module rxe_engine
 
   rxe_class_read u_class_read (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .select_token    (select_token),
     .select_load     (select_load),
     .class_read      (class_read),
@@ -202,7 +209,7 @@ module rxe_engine
 
   rxe_head_step u_head_step (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .class_token     (class_token),
     .class_one_hot   (class_one_hot),
     .load            (select_load),
@@ -249,7 +256,7 @@ module rxe_engine
   // Context
   rxe_context u_context (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .start_valid    (start_valid),
     .start_slot     (start_slot),
@@ -280,7 +287,7 @@ module rxe_engine
 
   rxe_event_build u_event_build (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .head_valid   (head_token.valid),
     .head_empty   (head_token.empty),
     .head_last    (head_token.last),
@@ -296,7 +303,7 @@ module rxe_engine
   // Result FIFO
   rxe_result_fifo u_result_fifo (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .event_valid  (event_valid),
     .event_data   (event_data),

@@ -53,7 +53,7 @@ module rxe_engine_config
     EXECUTE,
     WAIT,
     RESPOND
-  } step_t;
+  } phase_t;
 
   // Pin registers
   logic                     pin_valid;
@@ -76,7 +76,7 @@ module rxe_engine_config
   end
 
   // Request
-  step_t                    step;
+  phase_t                   phase;
   logic                     request_clk;
   logic                     write;
   logic [CFG_ADDR_BITS-1:0] address;
@@ -84,7 +84,7 @@ module rxe_engine_config
 
   rxe_clock_gate u_request_gate (
     .clk        (clk),
-    .enable     (step == IDLE && pin_valid),
+    .enable     (phase == IDLE && pin_valid),
     .test_enable(scan_en),
     .gated_clk  (request_clk)
   );
@@ -106,7 +106,7 @@ module rxe_engine_config
   logic refused;
 
   always_ff @(posedge clk) begin
-    if (step == DECODE) begin
+    if (phase == DECODE) begin
       is_ctrl <= address == ADDR_CTRL;
       is_status <= address == ADDR_STATUS;
       is_bound <= address[13:2] == ADDR_COUNTER_BOUND[13:2];
@@ -117,51 +117,52 @@ module rxe_engine_config
     end
   end
 
-  always_comb begin
-    logic known;
-    logic table_access;
+  logic known;
+  logic is_table;
 
-    known = is_ctrl || is_status || is_bound || is_state || is_successor || is_class || is_head;
-    table_access = is_class || is_head;
-    refused = !known || (write && is_status) || (write && !is_ctrl && !halted) || (table_access && !halted);
-  end
+  assign known = is_ctrl || is_status || is_bound || is_state || is_successor || is_class || is_head;
+  assign is_table = is_class || is_head;
+  assign refused = !known || (write && is_status) || (write && !is_ctrl && !halted) || (is_table && !halted);
 
   // Sequence
   logic        register_write;
-  logic        table_read;
+  logic        table_access;
   logic [31:0] register_data;
 
-  assign register_write = step == EXECUTE && write && !refused && !is_class && !is_head;
-  assign table_read = step == EXECUTE && !refused && (is_class || is_head);
+  assign register_write = phase == EXECUTE && write && !refused && !is_table;
+  assign table_access = phase == EXECUTE && !refused && is_table;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      step <= IDLE;
+      phase <= IDLE;
       cfg_done <= 1'b0;
     end else begin
       cfg_done <= 1'b0;
-      case (step)
+      case (phase)
         IDLE: begin
           if (pin_valid) begin
-            step <= DECODE;
+            phase <= DECODE;
           end
         end
         DECODE: begin
-          step <= EXECUTE;
+          phase <= EXECUTE;
         end
         EXECUTE: begin
-          if (table_read) begin
-            step <= WAIT;
+          if (table_access) begin
+            phase <= WAIT;
           end else begin
-            step <= RESPOND;
+            phase <= RESPOND;
           end
         end
         WAIT: begin
-          step <= RESPOND;
+          phase <= RESPOND;
+        end
+        RESPOND: begin
+          phase <= IDLE;
+          cfg_done <= 1'b1;
         end
         default: begin
-          step <= IDLE;
-          cfg_done <= 1'b1;
+          phase <= IDLE;
         end
       endcase
     end
@@ -177,32 +178,31 @@ module rxe_engine_config
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_error <= 1'b0;
-    end else if (step == EXECUTE) begin
+    end else if (phase == EXECUTE) begin
       cfg_error <= refused;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step == EXECUTE) begin
+    if (phase == EXECUTE) begin
       cfg_rdata <= refused || write ? 32'd0 : register_data;
     end
-    if (step == WAIT && !write) begin
+    if (phase == WAIT && !write) begin
       cfg_rdata <= is_class ? class_read_data : {16'd0, head_entry};
     end
   end
 
   // Register read
-  localparam int SUCCESSOR_PADDED = 32 * SUCCESSOR_WORDS;
+  logic [TAIL_STATES-1:0] successor_row;
+  logic [63:0]            successor_padded;
+  logic [31:0]            successor_word;
+  logic [15:0]            bound_word;
+  rxe_state_cfg_t         state_row;
 
-  logic [TAIL_STATES-1:0]      successor_row;
-  logic [SUCCESSOR_PADDED-1:0] successor_padded;
-  logic [31:0]                 successor_word;
-  logic [15:0]                 bound_word;
-  rxe_state_cfg_t              state_row;
-
+  // Bits of states at or above TAIL_STATES read as 0
   assign successor_row = successor[address[$clog2(TAIL_STATES):1]];
-  assign successor_padded = SUCCESSOR_PADDED'(successor_row);
-  assign successor_word = successor_padded[32*address[0] +: 32];
+  assign successor_padded = 64'(successor_row);
+  assign successor_word = address[0] ? successor_padded[63:32] : successor_padded[31:0];
   assign bound_word = {upper[address[1:0]], lower[address[1:0]]};
   assign state_row = state_cfg[address[$clog2(TAIL_STATES)-1:0]];
 
@@ -306,17 +306,17 @@ module rxe_engine_config
   end
 
   // Table access
-  assign class_enable = step == EXECUTE && !refused && is_class;
+  assign class_enable = phase == EXECUTE && !refused && is_class;
   assign class_write = write;
   assign class_address = address[7:0];
   assign class_write_data = data;
 
   logic head_access;
 
-  assign head_access = (step == EXECUTE && !refused && is_head) || (step == WAIT && is_head && write);
+  assign head_access = (phase == EXECUTE && !refused && is_head) || (phase == WAIT && is_head && write);
   assign head_enable = head_access ? 4'b0001 << address[3:2] : 4'b0000;
 
-  assign head_write = step == WAIT && write;
+  assign head_write = phase == WAIT && write;
   assign head_address = address[11:4];
 
   // Read-modify-write of one 16-bit entry

@@ -1,11 +1,11 @@
 // Single-port SRAM, 256x32, behind the fakeram7_256x32 macro
 module rxe_sram_256x32 (
-  input  logic        clk,
-  input  logic        chip_enable,
-  input  logic        write_enable,
-  input  logic [7:0]  address,
-  input  logic [31:0] write_data,
-  output logic [31:0] read_data
+  input  logic          clk,
+  input  logic          chip_enable,
+  input  logic          write_enable,
+  input  logic [7:0]    address,
+  input  logic [31:0]   write_data,
+  output logic [31:0]   read_data
 );
 
   fakeram7_256x32 u_macro (

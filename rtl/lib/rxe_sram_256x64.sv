@@ -1,11 +1,11 @@
 // Single-port SRAM, 256x64, behind the fakeram_256x64 macro
 module rxe_sram_256x64 (
-  input  logic        clk,
-  input  logic        chip_enable,
-  input  logic        write_enable,
-  input  logic [7:0]  address,
-  input  logic [63:0] write_data,
-  output logic [63:0] read_data
+  input  logic          clk,
+  input  logic          chip_enable,
+  input  logic          write_enable,
+  input  logic [7:0]    address,
+  input  logic [63:0]   write_data,
+  output logic [63:0]   read_data
 );
 
   fakeram_256x64 u_macro (

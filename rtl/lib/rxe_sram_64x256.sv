@@ -1,11 +1,11 @@
 // Single-port SRAM, 64x256, behind the fakeram7_64x256 macro
 module rxe_sram_64x256 (
-  input  logic        clk,
-  input  logic        chip_enable,
-  input  logic        write_enable,
-  input  logic [5:0]  address,
-  input  logic [255:0] write_data,
-  output logic [255:0] read_data
+  input  logic          clk,
+  input  logic          chip_enable,
+  input  logic          write_enable,
+  input  logic [5:0]    address,
+  input  logic [255:0]  write_data,
+  output logic [255:0]  read_data
 );
 
   fakeram7_64x256 u_macro (

@@ -8,8 +8,8 @@ module rxe_sync #(
   output logic [WIDTH-1:0] q
 );
 
-  // No reset: every user ignores the output while its own domain is in reset, and the stages
-  // have settled long before any reset ends.
+  // No reset, so the stages only ever carry the other domain's value. They settle within
+  // STAGES cycles, well inside the shortest reset.
   logic [STAGES-1:0][WIDTH-1:0] stage;
 
   always_ff @(posedge clk) begin

@@ -1,11 +1,11 @@
 // Simulation model of fakeram7_256x32: a write replaces the word, a read returns the old word
 module fakeram7_256x32 (
-  output logic [31:0] rd_out,
-  input  logic [7:0]  addr_in,
-  input  logic        we_in,
-  input  logic [31:0] wd_in,
-  input  logic        clk,
-  input  logic        ce_in
+  output logic [31:0]   rd_out,
+  input  logic [7:0]    addr_in,
+  input  logic          we_in,
+  input  logic [31:0]   wd_in,
+  input  logic          clk,
+  input  logic          ce_in
 );
 
   logic [31:0] memory [256];

@@ -1,11 +1,11 @@
 // Simulation model of fakeram7_64x256: a write replaces the word, a read returns the old word
 module fakeram7_64x256 (
-  output logic [255:0] rd_out,
-  input  logic [5:0]  addr_in,
-  input  logic        we_in,
-  input  logic [255:0] wd_in,
-  input  logic        clk,
-  input  logic        ce_in
+  output logic [255:0]  rd_out,
+  input  logic [5:0]    addr_in,
+  input  logic          we_in,
+  input  logic [255:0]  wd_in,
+  input  logic          clk,
+  input  logic          ce_in
 );
 
   logic [255:0] memory [64];

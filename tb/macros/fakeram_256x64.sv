@@ -1,11 +1,11 @@
 // Simulation model of fakeram_256x64: a write replaces the word, a read returns the old word
 module fakeram_256x64 (
-  output logic [63:0] rd_out,
-  input  logic [7:0]  addr_in,
-  input  logic        we_in,
-  input  logic [63:0] wd_in,
-  input  logic        clk,
-  input  logic        ce_in
+  output logic [63:0]   rd_out,
+  input  logic [7:0]    addr_in,
+  input  logic          we_in,
+  input  logic [63:0]   wd_in,
+  input  logic          clk,
+  input  logic          ce_in
 );
 
   logic [63:0] memory [256];
