@@ -3,7 +3,7 @@
 from collections import deque
 from dataclasses import dataclass, field
 
-TAIL_STATES = 32
+TAIL_STATES = 40
 ENGINES = 8
 SLOTS = 64
 COUNTERS = 4

@@ -272,7 +272,7 @@ def test_malformed_beats():
 def test_registers_and_resets():
     cluster = ab_cluster()
     assert cluster.apb_read(rxe.ID)[:2] == (0x52584531, False)
-    assert cluster.apb_read(rxe.CONFIG)[:2] == (0x820, False)
+    assert cluster.apb_read(rxe.CONFIG)[:2] == (0x800 | rxe.TAIL_STATES, False)
     assert cluster.apb_read(rxe.STAT_CLEAR)[:2] == (0, True)
     assert cluster.apb_write(rxe.ID, 0)
     assert cluster.apb_read(0xA0000)[:2] == (0, True)
@@ -282,7 +282,7 @@ def test_registers_and_resets():
     assert not cluster.apb_write(rxe.engine_address(1, rxe.COUNTER_BOUND), MASK)
     assert not cluster.apb_write(rxe.engine_address(1, rxe.SUCCESSOR + 1), MASK)
     assert cluster.apb_read(rxe.engine_address(1, rxe.COUNTER_BOUND))[0] == 0xFFFF
-    assert cluster.apb_read(rxe.engine_address(1, rxe.SUCCESSOR + 1))[0] == 0
+    assert cluster.apb_read(rxe.engine_address(1, rxe.SUCCESSOR + 1))[0] == (1 << max(0, rxe.TAIL_STATES - 32)) - 1
     assert cluster.apb_write(rxe.engine_address(1, rxe.STATE_CFG + rxe.TAIL_STATES), 0)
 
     send(cluster, 0, 0, b"ab")
