@@ -35,8 +35,8 @@ testbench (``test=NAME``), and sign-off items are named by their check.
        the read word.
      - high
      - Staging register for the incoming context, write-back register taken after the last byte's tail step,
-       forwarding from it on a slot match, a repeated read after a stall, and a cycle table of the swap in the
-       specification.
+       forwarding from it on a slot match, and a cycle table of the swap in the specification. Only byte select
+       stalls, so the staging register always catches its read word in the next cycle and no read needs repeating.
      - ``test=swap`` (A, B of 1 and 2 bytes, A', a match across a swap, ``+evt_stall`` for stalls in each cycle of
        a swap)
    * - R3

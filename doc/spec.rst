@@ -220,36 +220,233 @@ entry and writes the word back. This is allowed only while the engine is halted,
 Context swap
 ~~~~~~~~~~~~
 
-At a packet boundary the engine saves the outgoing flow's context and loads the incoming one. The context macro has a
-single port, and two 256-bit registers let the swap happen while bytes keep flowing.
+Each engine keeps the context of the flow that it is scanning in the pipeline itself: the head state in the address
+latch of the head macros, and the tail vector, counters, captures, lengths, recording flags and compare positions in
+the tail array's registers. The 64 stored contexts live in the context macro, which has a single port. Two 256-bit
+registers sit beside it. The staging register holds the context of the next packet before that packet reaches the
+head and tail stages, and the write-back register holds the outgoing context until it is written.
 
-The staging register holds the incoming context. Its read is issued once the next packet's first beat is in the ingress
-FIFO and both the staging register and the port are free. After a long packet, the next context is waiting well before
-the next packet's first byte reaches byte select. The head state goes from the staging register through the load mux to
-the head macros, and the rest of the context enters the tail registers one stage later, in step with the first byte.
+How a packet starts is decided once for each packet, in packet order, as soon as the packet's first beat is in the
+ingress FIFO or in the input register:
 
-The write-back register takes the outgoing context at the edge that ends the tail step of the packet's last byte. It
-then holds the state after the last byte. Saving at any earlier point loses the last byte (with ``xab`` followed by
-``c`` in the next packet of the flow, ``abc`` would be missed). The register is written into the macro at the next cycle
-in which the port has no read to do.
+.. list-table::
+   :header-rows: 1
 
-An incoming slot that equals the slot waiting in the write-back register takes its context from that register rather
-than from the macro. This is the sequence of flow A, a short packet of flow B, then A again, in which A's context has
-not yet reached the macro when A's next packet needs it.
+   * - Case
+     - Decision
+     - Staging register
+   * - Same slot as the packet before, new-flow flag clear
+     - Continue
+     - Not used
+   * - New-flow flag set
+     - Swap
+     - Loaded with the initial context (all zero)
+   * - Slot being written back in this cycle
+     - Swap
+     - Loaded with the outgoing context as it is caught
+   * - Slot held in the write-back register
+     - Swap
+     - Loaded from the write-back register
+   * - Any other slot
+     - Swap
+     - Read from the context macro, loaded in the next cycle
 
-The staging register takes the read word in the cycle after the read. If a result-FIFO stall falls in that cycle, the
-word is not taken, and the read is issued again after the stall. We do not rely on the macro's output holding the word,
-because the port may have served the write-back in between.
+A swap decision needs the staging register to be free, which it is from the cycle in which the previous swap packet
+loads it. A read also needs the port, which a write-back takes first. The first byte of the packet may be selected in
+the cycle after the decision. In the following cycle the head macros are addressed with the staging head state, and
+one cycle later the tail registers load the staging tail part while the write-back register catches the outgoing
+context, which is written into the macro in the next cycle.
 
-When the next packet has the same slot as the current one and no new-flow flag, nothing is read or written and the
-registers are kept.
+The outgoing context is caught only on a swap to another slot, so a packet that continues the same slot causes no read
+and no write. A new-flow packet of the same slot drops the old context without writing it.
 
-A swap needs one write and one read on the port. A packet of three bytes or more leaves enough cycles for them, and
-back-to-back packets of that length swap with no idle cycle. After a packet of one or two bytes, the previous packet's
-write, this packet's write and the next packet's read compete for fewer cycles, and the next packet's first byte waits
-at byte select for up to two cycles. Linhares-RXE interface (Latency) allows for these two cycles.
+Back-to-back packets
+^^^^^^^^^^^^^^^^^^^^
 
-The cycle table follows.
+Packet A (slot 1) ends with byte a2, packet B (slot 2) has three bytes and packet C (slot 3) follows. Cycle 0 is the
+cycle in which a2 is selected. B was decided earlier, so its context is already in the staging register. A byte is
+selected in one cycle, its class is read in the next, its head step follows, and its tail step comes one cycle after
+that. Each column gives what happens in the cycle, and a register named with "at the end" takes its value at the
+clock edge that ends it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Byte select
+     - Head stage
+     - Tail stage
+     - Context port
+     - Staging
+     - Write-back
+   * - 0
+     - a2
+     - step a0
+     - step of the byte before a0
+     - idle
+     - B
+     - older context
+   * - 1
+     - b0, swap
+     - step a1
+     - step a0
+     - idle
+     - B
+     - older context
+   * - 2
+     - b1
+     - step a2, macros address B's head state at the end
+     - step a1
+     - idle
+     - B
+     - older context
+   * - 3
+     - b2
+     - step b0
+     - step a2, load B and catch A at the end
+     - read slot 3, C decided
+     - B
+     - A at the end
+   * - 4
+     - c0, swap
+     - step b1
+     - step b0
+     - write slot 1
+     - C at the end
+     - A
+   * - 5
+     - c1
+     - step b2, macros address C's head state at the end
+     - step b1
+     - idle
+     - C
+     - A
+   * - 6
+     - c2
+     - step c0
+     - step b2, load C and catch B at the end
+     - idle, or the read for the next packet
+     - C
+     - B at the end
+   * - 7
+     - c3
+     - step c1
+     - step c0
+     - write slot 2
+     - free
+     - B
+
+In cycle 2 the next state of a2 goes to a2's event and to the write-back register, and the macros take B's head state
+instead, so the step of b0 in cycle 3 reads B's row. Swaps of packets of three bytes or more cost no idle cycle.
+
+Short packets
+^^^^^^^^^^^^^
+
+Packet A (slot 1) ends with a2, packet B (slot 2) has one byte, and packet A' (slot 1) follows. A' cannot be decided
+before cycle 3, because B holds the staging register until it loads. In cycle 3 the outgoing context of A is caught,
+and A' takes the same value into the staging register at the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Byte select
+     - Head stage
+     - Tail stage
+     - Context port
+     - Staging
+     - Write-back
+   * - 0
+     - a2
+     - step a0
+     - step of the byte before a0
+     - idle
+     - B
+     - older context
+   * - 1
+     - b0, swap
+     - step a1
+     - step a0
+     - idle
+     - B
+     - older context
+   * - 2
+     - idle
+     - step a2, macros address B's head state at the end
+     - step a1
+     - idle
+     - B
+     - older context
+   * - 3
+     - idle
+     - step b0
+     - step a2, load B and catch A at the end
+     - idle, A' decided
+     - A at the end
+     - A at the end
+   * - 4
+     - a'0, swap
+     - idle
+     - step b0
+     - write slot 1
+     - A
+     - A
+   * - 5
+     - a'1
+     - idle, macros address A's head state at the end
+     - idle
+     - idle
+     - A
+     - A
+   * - 6
+     - a'2
+     - step a'0
+     - load A and catch B at the end
+     - idle
+     - A
+     - B at the end
+   * - 7
+     - a'3
+     - step a'1
+     - step a'0
+     - write slot 2
+     - free
+     - B
+
+With a packet B of one byte there are two idle cycles (2 and 3) before A' starts. With B of two bytes, b1 is selected
+in cycle 2 and only cycle 3 is idle, and with three bytes or more there is none. The counts are the same when the
+third packet is on another slot, which is then read from the macro in cycle 3 instead, so a stream of one-byte packets
+on changing slots runs at one byte every three cycles. A new-flow packet of the same slot as the packet before it
+takes the initial context and waits one cycle after a one-byte packet, because its decision follows the previous
+packet's first byte.
+
+When the decision for a packet comes later, for example because its first beat has only just arrived, its slot may
+still equal the slot in the write-back register. The write-back register then supplies it, also in the cycle in which
+that register is being written into the macro, so the read does not wait for the port.
+
+Stalls
+^^^^^^
+
+The byte select is the only stage that waits. It stops selecting while the result FIFO holds more than 10 events, so
+that every token already past it can still place its event, and it waits before the first byte of a packet until the
+packet is decided. Every stage behind it moves on each cycle. A read issued for the staging register is therefore
+always caught in the next cycle, and the staging register keeps it until the packet loads, however long the stall.
+No read is ever lost, so none is repeated.
+
+For example, if the result FIFO fills in cycle 3 of the back-to-back case, C is still read in cycle 3 and caught at the
+end of cycle 4, and c0 is selected in the first cycle with room. A is written in cycle 4 as usual.
+
+Halt, reset and initialization
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A halt request stops the decisions and the start of new packets. Once the byte select is between packets and no token
+is left in the byte select, class or head stage, the context in the pipeline is caught in the write-back register,
+written in the next cycle, and the engine reports itself halted. A decision made before the halt is dropped and made
+again after the resume, because the pipeline no longer holds a context. The first packet after a resume therefore
+loads its context, most often from the write-back register.
+
+After the core reset the engine writes the initial context into slots 0 to 63, one per cycle, and only then sends its
+four ingress credits. The pipeline holds no context after reset, so the first packet is always loaded.
 
 New flows
 ~~~~~~~~~
