@@ -74,7 +74,7 @@
       "+test=halt",
       "+test=counters",
       "+test=backpressure +evt_stall=50",
-      "+test=random +evt_stall=20",
+      "+test=random +evt_stall=20 +blind=10",
       "+test=latency"
     ]
   },

@@ -126,6 +126,7 @@ module rxe_cluster_tb;
   int core_release_edges;
   int resets_done [3];
   int last_access_edges;
+  int checked_edges;
   logic [31:0] random_state [3];
 
   // Ingress
@@ -306,6 +307,7 @@ module rxe_cluster_tb;
     core_release_edges = 0;
     for (int kind = 0; kind < 3; kind++) resets_done[kind] = 0;
     last_access_edges = 0;
+    checked_edges = 0;
     ingress_hold = 1;
     offer_valid = 0;
     offer_engine = 0;
@@ -715,8 +717,8 @@ module rxe_cluster_tb;
       for (int engine = 0; engine < ENGINES; engine++)
         if (beat_queue[engine].size() == 0) warm_count[engine] = 0;
 
-      // A stream that follows s_axis_engine_ready never stalls; a beat sent without it may hold the stream
-      // until its engine has room again
+      // A stream that follows s_axis_engine_ready never stalls. A beat sent without it may hold the stream
+      // until its engine has room again.
       for (int engine = 0; engine < ENGINES; engine++)
         if (blind_waiting[engine] && s_axis_engine_ready[engine]) begin
           blind_waiting[engine] = 0;
@@ -886,7 +888,7 @@ module rxe_cluster_tb;
       fail($sformatf("refused APB read of 0x%05h returned 0x%08h, not 0", address, rdata));
     if (!write && (rdata & mask) !== (data & mask))
       fail($sformatf("APB read of 0x%05h: 0x%08h, expected 0x%08h under mask 0x%08h", address, rdata, data, mask));
-    if (error === 1'b0 && !aborted) last_access_edges = edges;
+    checked_edges = edges;
   endtask
 
   // Script operations
@@ -1073,7 +1075,7 @@ module rxe_cluster_tb;
     #(real'(RESET_MIN_PCLK) * pclk_period + 0.5 * pclk_period);
     release_resets(1, 1, 0);
 
-    // The reset runs test accesses right after a release; the start of every other run leaves some room
+    // Accesses right after a release belong to the reset runs, so the script starts a few cycles later
     repeat (4) @(negedge pclk);
     ingress_hold = 0;
   endtask
@@ -1099,8 +1101,12 @@ module rxe_cluster_tb;
       script_pc++;
       case (word[159:156])
         OP_END: return;
-        OP_APB_WRITE: apb_checked(1, word[19:0], word[51:20], '0, word[52], 0, rdata);
-        OP_APB_READ: apb_checked(0, word[19:0], word[51:20], word[83:52], word[84], 0, rdata);
+        OP_APB_WRITE, OP_APB_READ: begin
+          if (word[159:156] == OP_APB_WRITE) apb_checked(1, word[19:0], word[51:20], '0, word[52], 0, rdata);
+          else apb_checked(0, word[19:0], word[51:20], word[83:52], word[84], 0, rdata);
+          // The length of an ordinary access sets the phases of the reset sweeps
+          if (!(word[159:156] == OP_APB_WRITE ? word[52] : word[84])) last_access_edges = checked_edges;
+        end
         OP_WAIT: begin
           in_wait = 1;
           repeat (int'(word[31:0])) @(negedge clk);
