@@ -22,8 +22,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # Mapping at the slow corner
-# LVT comes first because it gives the flops and the clock buffers. The stock full and half adders and ABC's
-# generic pass both left the datapath slower than the kit's plain gates do.
+# LVT comes first because it gives the flops and the clock buffers. The adder map is left empty and Yosys's generic
+# ABC pass is skipped, because on this kit both give slower logic at 800 MHz than the mapping ABC does alone.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=

@@ -48,12 +48,14 @@ proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 
-set macro_height 42.0
-set head_width 16.72
-set class_width 8.36
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [list [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]]
+}
+lassign [master_size fakeram_256x64] head_width macro_height
+lassign [master_size fakeram7_256x32] class_width class_height
+lassign [master_size fakeram7_64x256] context_width context_height
 set head_channel 12.0
-set context_width 33.25
-set context_height 46.8
 
 # Head group
 # Two facing pairs around the head channel, pins towards the channel: macros 0 and 1 (classes 0 to 7) on the left,
@@ -63,8 +65,6 @@ set head_bottom [snap_down [expr {$core_y1 - 2 * $macro_height}] $macro_y_grid]
 set class_gap 10.5
 set head_left_x [snap_down [expr {$core_x0 + $class_width + $class_gap}] $site_width]
 set head_right_x [snap_down [expr {$head_left_x + $head_width + $head_channel}] $site_width]
-set channel_x0 [expr {$head_left_x + $head_width}]
-set channel_x1 $head_right_x
 foreach {index x orientation} [list 0 $head_left_x MY 2 $head_right_x R0] {
   foreach level {0 1} {
     place_macro -macro_name [lindex $head_macros [expr {$index + $level}]] \
@@ -108,13 +108,18 @@ proc ports_matching {pattern} {
   global ports
   return [lsearch -all -inline -regexp $ports $pattern]
 }
+set configuration_ports [ports_matching {^cfg_}]
+set ingress_ports [ports_matching {^in_}]
+set event_ports [concat [ports_matching {^evt_occupancy}] [ports_matching {^evt_(valid|ready|data)}]]
+set edge_margin 2.0
+set west_share [expr {double([llength $configuration_ports]) / ([llength $configuration_ports] + [llength $ingress_ports])}]
+set west_split [expr {$edge_margin + ($middle - 2 * $edge_margin) * $west_share}]
 set pin_groups [list \
-  [ports_matching {^cfg_}] 2.0 24.0 \
-  [ports_matching {^in_}] 26.0 [expr {$middle - 2.0}] \
+  $configuration_ports $edge_margin [expr {$west_split - 1.0}] \
+  $ingress_ports [expr {$west_split + 1.0}] [expr {$middle - $edge_margin}] \
   {clk rst_n} $middle [expr {$middle + 1.0}] \
   [ports_matching {^scan_}] [expr {$middle + 3.0}] [expr {$middle + 7.0}] \
-  [concat [ports_matching {^evt_occupancy}] [ports_matching {^evt_(valid|ready|data)}]] \
-    [expr {$middle + 10.0}] [expr {$die_width - 2.0}]]
+  $event_ports [expr {$middle + 10.0}] [expr {$die_width - $edge_margin}]]
 
 set placed {}
 foreach {names start end} $pin_groups {

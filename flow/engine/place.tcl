@@ -19,11 +19,8 @@ remove_buffers
 
 # Scan flops
 # Every flop becomes a scan flop before placement, so that placement sees its real size. The chains are stitched
-# once the flops have a location. The scan enable is held by case analysis, which buffer_ports skips, so its port
-# buffer is inserted by name.
+# once the flops have a location.
 set scan_flops [scan_swap_flops scan_en]
-insert_buffer -net [[[$block findBTerm scan_en] getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
-  -buffer_name scan_en_port_buffer -net_name scan_en_buffered
 puts "scan flops: [llength $scan_flops]"
 
 # Global placement
@@ -45,9 +42,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # Port buffers, electrical repair and legalization
+# Port buffering and repair skip a net held by case analysis, which would leave the scan enable's several thousand
+# loads on one wire. The enable is freed for them, and the SDC is read again afterwards for functional timing.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design
+read_sdc $sdc_file
 detailed_placement
 optimize_mirroring
 
@@ -56,14 +57,49 @@ optimize_mirroring
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -max_utilization 70
 detailed_placement
+
+# Threshold flavors
+# SLVT may make up at most a quarter of the cells, and synthesis and repair choose it freely. Every SLVT cell whose
+# worst path keeps more than 150 ps takes the LVT cell of the same footprint, and setup repair then mends any path
+# that this made too slow.
+set flavor_margin 150
+set db [ord::get_db]
+set flavor_swaps 0
+estimate_parasitics -placement
+foreach cell [get_cells -hierarchical -filter "ref_name =~ *_SL"] {
+  set slack 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set pin_slack [get_property $pin slack_max]
+    if {$pin_slack ne "" && $pin_slack < $slack} {
+      set slack $pin_slack
+    }
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  set lvt_master [$db findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
+  if {$slack > $flavor_margin && $lvt_master ne "NULL"} {
+    $inst swapMaster $lvt_master
+    incr flavor_swaps
+  }
+}
+puts "SLVT cells moved to LVT: $flavor_swaps"
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -max_utilization 70
+detailed_placement
 check_placement -verbose
+
+# Every register clocked and every endpoint constrained, or the stage fails before it saves the database
+set reports $build/reports
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks \
+  > $reports/place_check_setup.txt
+if {[file size $reports/place_check_setup.txt] > 0} {
+  error "place: check_setup found problems, see $reports/place_check_setup.txt"
+}
 
 write_db $build/placed.odb
 write_def $build/placed.def
 
 # Timing reports
 estimate_parasitics -placement
-set reports $build/reports
 report_worst_slack -max -digits 1 > $reports/place_timing.txt
 report_tns -digits 1 >> $reports/place_timing.txt
 report_worst_slack -min -digits 1 >> $reports/place_timing.txt
@@ -133,13 +169,6 @@ foreach {name selection} $loop_groups {
   if {[lsearch -exact [lmap item $selection {llength $item}] 0] < 0} {
     report_checks -path_delay max {*}$selection -fields {fanout cap slew} -digits 1 >> $reports/place_loops.txt
   }
-}
-
-# Every register clocked and every endpoint constrained, or the stage fails
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks \
-  > $reports/place_check_setup.txt
-if {[file size $reports/place_check_setup.txt] > 0} {
-  error "place: check_setup found problems, see $reports/place_check_setup.txt"
 }
 
 # Cells by unit, threshold flavor and utilization
