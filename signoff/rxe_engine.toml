@@ -1,6 +1,10 @@
 # rxe_engine sign-off configuration
-include = "signoff/rxe_engine.limits.toml"
+# The supply feeds are generated from the power grid by flow/engine/feed_points.tcl (make engine-feeds)
+include = ["signoff/rxe_engine.limits.toml", "signoff/rxe_engine.feeds.toml"]
 design = "designs/rxe_engine.json"
+
+[power]
+mode = "func"
 
 [vars]
 variant = "base"
@@ -50,61 +54,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL declares the scan ports and ties scan_out low; the flops become scan flops and the chains are stitched at placement"
-
-# Supply feeds
-# The cluster's M6 straps cross the engine's M5 straps about every 20 um (VDD at y = 4 + 20k, VSS at y = 14 + 20k in
-# the engine's frame), and these crossings are the only places where the engine is fed.
-[power]
-mode = "func"
-sources.VDD = [
-  ["M5", 4.26, 4], ["M5", 4.26, 24], ["M5", 4.26, 44], ["M5", 4.26, 64], ["M5", 4.26, 84], ["M5", 4.26, 104], ["M5", 4.26, 124],
-  ["M5", 9.66, 4], ["M5", 9.66, 24], ["M5", 9.66, 44], ["M5", 9.66, 64], ["M5", 9.66, 84], ["M5", 9.66, 104], ["M5", 9.66, 124],
-  ["M5", 15.06, 4], ["M5", 15.06, 24], ["M5", 15.06, 44], ["M5", 15.06, 64], ["M5", 15.06, 84], ["M5", 15.06, 104], ["M5", 15.06, 124],
-  ["M5", 20.46, 4], ["M5", 20.46, 24], ["M5", 20.46, 44], ["M5", 20.46, 64], ["M5", 20.46, 84], ["M5", 20.46, 104], ["M5", 20.46, 124],
-  ["M5", 25.86, 4], ["M5", 25.86, 24], ["M5", 25.86, 44], ["M5", 25.86, 64], ["M5", 25.86, 84], ["M5", 25.86, 104], ["M5", 25.86, 124],
-  ["M5", 31.26, 4], ["M5", 31.26, 24], ["M5", 31.26, 44], ["M5", 31.26, 64], ["M5", 31.26, 84], ["M5", 31.26, 104], ["M5", 31.26, 124],
-  ["M5", 36.66, 4], ["M5", 36.66, 24], ["M5", 36.66, 44], ["M5", 36.66, 64], ["M5", 36.66, 84], ["M5", 36.66, 104], ["M5", 36.66, 124],
-  ["M5", 42.06, 4], ["M5", 42.06, 24], ["M5", 42.06, 44], ["M5", 42.06, 64], ["M5", 42.06, 84], ["M5", 42.06, 104], ["M5", 42.06, 124],
-  ["M5", 47.46, 4], ["M5", 47.46, 24], ["M5", 47.46, 44], ["M5", 47.46, 64], ["M5", 47.46, 84], ["M5", 47.46, 104], ["M5", 47.46, 124],
-  ["M5", 52.86, 4], ["M5", 52.86, 24], ["M5", 52.86, 44], ["M5", 52.86, 64], ["M5", 52.86, 84], ["M5", 52.86, 104], ["M5", 52.86, 124],
-  ["M5", 58.26, 4], ["M5", 58.26, 24], ["M5", 58.26, 44], ["M5", 58.26, 64], ["M5", 58.26, 84], ["M5", 58.26, 104], ["M5", 58.26, 124],
-  ["M5", 63.66, 4], ["M5", 63.66, 24], ["M5", 63.66, 44], ["M5", 63.66, 64], ["M5", 63.66, 84], ["M5", 63.66, 104], ["M5", 63.66, 124],
-  ["M5", 69.06, 4], ["M5", 69.06, 24], ["M5", 69.06, 44], ["M5", 69.06, 64], ["M5", 69.06, 84], ["M5", 69.06, 104], ["M5", 69.06, 124],
-  ["M5", 74.46, 4], ["M5", 74.46, 24], ["M5", 74.46, 44], ["M5", 74.46, 64], ["M5", 74.46, 84], ["M5", 74.46, 104], ["M5", 74.46, 124],
-  ["M5", 79.86, 4], ["M5", 79.86, 24], ["M5", 79.86, 44], ["M5", 79.86, 64], ["M5", 79.86, 84], ["M5", 79.86, 104], ["M5", 79.86, 124],
-  ["M5", 85.26, 4], ["M5", 85.26, 24], ["M5", 85.26, 44], ["M5", 85.26, 64], ["M5", 85.26, 84], ["M5", 85.26, 104], ["M5", 85.26, 124],
-  ["M5", 90.66, 4], ["M5", 90.66, 24], ["M5", 90.66, 44], ["M5", 90.66, 64], ["M5", 90.66, 84], ["M5", 90.66, 104], ["M5", 90.66, 124],
-  ["M5", 96.06, 4], ["M5", 96.06, 24], ["M5", 96.06, 44], ["M5", 96.06, 64], ["M5", 96.06, 84], ["M5", 96.06, 104], ["M5", 96.06, 124],
-  ["M5", 101.46, 4], ["M5", 101.46, 24], ["M5", 101.46, 44], ["M5", 101.46, 64], ["M5", 101.46, 84], ["M5", 101.46, 104], ["M5", 101.46, 124],
-  ["M5", 106.86, 4], ["M5", 106.86, 24], ["M5", 106.86, 44], ["M5", 106.86, 64], ["M5", 106.86, 84], ["M5", 106.86, 104], ["M5", 106.86, 124],
-  ["M5", 112.26, 4], ["M5", 112.26, 24], ["M5", 112.26, 44], ["M5", 112.26, 64], ["M5", 112.26, 84], ["M5", 112.26, 104], ["M5", 112.26, 124],
-  ["M5", 117.66, 4], ["M5", 117.66, 24], ["M5", 117.66, 44], ["M5", 117.66, 64], ["M5", 117.66, 84], ["M5", 117.66, 104], ["M5", 117.66, 124],
-  ["M5", 123.06, 4], ["M5", 123.06, 24], ["M5", 123.06, 44], ["M5", 123.06, 64], ["M5", 123.06, 84], ["M5", 123.06, 104], ["M5", 123.06, 124],
-  ["M5", 128.46, 4], ["M5", 128.46, 24], ["M5", 128.46, 44], ["M5", 128.46, 64], ["M5", 128.46, 84], ["M5", 128.46, 104], ["M5", 128.46, 124],
-]
-sources.VSS = [
-  ["M5", 3.78, 14], ["M5", 3.78, 34], ["M5", 3.78, 54], ["M5", 3.78, 74], ["M5", 3.78, 94], ["M5", 3.78, 114], ["M5", 3.78, 134],
-  ["M5", 9.18, 14], ["M5", 9.18, 34], ["M5", 9.18, 54], ["M5", 9.18, 74], ["M5", 9.18, 94], ["M5", 9.18, 114], ["M5", 9.18, 134],
-  ["M5", 14.58, 14], ["M5", 14.58, 34], ["M5", 14.58, 54], ["M5", 14.58, 74], ["M5", 14.58, 94], ["M5", 14.58, 114], ["M5", 14.58, 134],
-  ["M5", 19.98, 14], ["M5", 19.98, 34], ["M5", 19.98, 54], ["M5", 19.98, 74], ["M5", 19.98, 94], ["M5", 19.98, 114], ["M5", 19.98, 134],
-  ["M5", 25.38, 14], ["M5", 25.38, 34], ["M5", 25.38, 54], ["M5", 25.38, 74], ["M5", 25.38, 94], ["M5", 25.38, 114], ["M5", 25.38, 134],
-  ["M5", 30.78, 14], ["M5", 30.78, 34], ["M5", 30.78, 54], ["M5", 30.78, 74], ["M5", 30.78, 94], ["M5", 30.78, 114], ["M5", 30.78, 134],
-  ["M5", 36.18, 14], ["M5", 36.18, 34], ["M5", 36.18, 54], ["M5", 36.18, 74], ["M5", 36.18, 94], ["M5", 36.18, 114], ["M5", 36.18, 134],
-  ["M5", 41.58, 14], ["M5", 41.58, 34], ["M5", 41.58, 54], ["M5", 41.58, 74], ["M5", 41.58, 94], ["M5", 41.58, 114], ["M5", 41.58, 134],
-  ["M5", 46.98, 14], ["M5", 46.98, 34], ["M5", 46.98, 54], ["M5", 46.98, 74], ["M5", 46.98, 94], ["M5", 46.98, 114], ["M5", 46.98, 134],
-  ["M5", 52.38, 14], ["M5", 52.38, 34], ["M5", 52.38, 54], ["M5", 52.38, 74], ["M5", 52.38, 94], ["M5", 52.38, 114], ["M5", 52.38, 134],
-  ["M5", 57.78, 14], ["M5", 57.78, 34], ["M5", 57.78, 54], ["M5", 57.78, 74], ["M5", 57.78, 94], ["M5", 57.78, 114], ["M5", 57.78, 134],
-  ["M5", 63.18, 14], ["M5", 63.18, 34], ["M5", 63.18, 54], ["M5", 63.18, 74], ["M5", 63.18, 94], ["M5", 63.18, 114], ["M5", 63.18, 134],
-  ["M5", 68.58, 14], ["M5", 68.58, 34], ["M5", 68.58, 54], ["M5", 68.58, 74], ["M5", 68.58, 94], ["M5", 68.58, 114], ["M5", 68.58, 134],
-  ["M5", 73.98, 14], ["M5", 73.98, 34], ["M5", 73.98, 54], ["M5", 73.98, 74], ["M5", 73.98, 94], ["M5", 73.98, 114], ["M5", 73.98, 134],
-  ["M5", 79.38, 14], ["M5", 79.38, 34], ["M5", 79.38, 54], ["M5", 79.38, 74], ["M5", 79.38, 94], ["M5", 79.38, 114], ["M5", 79.38, 134],
-  ["M5", 84.78, 14], ["M5", 84.78, 34], ["M5", 84.78, 54], ["M5", 84.78, 74], ["M5", 84.78, 94], ["M5", 84.78, 114], ["M5", 84.78, 134],
-  ["M5", 90.18, 14], ["M5", 90.18, 34], ["M5", 90.18, 54], ["M5", 90.18, 74], ["M5", 90.18, 94], ["M5", 90.18, 114], ["M5", 90.18, 134],
-  ["M5", 95.58, 14], ["M5", 95.58, 34], ["M5", 95.58, 54], ["M5", 95.58, 74], ["M5", 95.58, 94], ["M5", 95.58, 114], ["M5", 95.58, 134],
-  ["M5", 100.98, 14], ["M5", 100.98, 34], ["M5", 100.98, 54], ["M5", 100.98, 74], ["M5", 100.98, 94], ["M5", 100.98, 114], ["M5", 100.98, 134],
-  ["M5", 106.38, 14], ["M5", 106.38, 34], ["M5", 106.38, 54], ["M5", 106.38, 74], ["M5", 106.38, 94], ["M5", 106.38, 114], ["M5", 106.38, 134],
-  ["M5", 111.78, 14], ["M5", 111.78, 34], ["M5", 111.78, 54], ["M5", 111.78, 74], ["M5", 111.78, 94], ["M5", 111.78, 114], ["M5", 111.78, 134],
-  ["M5", 117.18, 14], ["M5", 117.18, 34], ["M5", 117.18, 54], ["M5", 117.18, 74], ["M5", 117.18, 94], ["M5", 117.18, 114], ["M5", 117.18, 134],
-  ["M5", 122.58, 14], ["M5", 122.58, 34], ["M5", 122.58, 54], ["M5", 122.58, 74], ["M5", 122.58, 94], ["M5", 122.58, 114], ["M5", 122.58, 134],
-  ["M5", 127.98, 14], ["M5", 127.98, 34], ["M5", 127.98, 54], ["M5", 127.98, 74], ["M5", 127.98, 94], ["M5", 127.98, 114], ["M5", 127.98, 134],
-]

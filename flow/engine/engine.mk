@@ -87,3 +87,8 @@ $(ENGINE_STAMPS)/picture: $(ENGINE_BUILD)/placed.odb engine-force
 
 $(ENGINE_REPORTS)/placed.png: $(ENGINE_STAMPS)/picture
 	QT_QPA_PLATFORM=offscreen klayout -z -rd def=$(ENGINE_BUILD)/placed.def -rd png=$@ -r $(ENGINE_FLOW)/picture.py
+
+# Supply feed points for the engine's drop analysis, written into its sign-off configuration
+.PHONY: engine-feeds
+engine-feeds: $(ENGINE_BUILD)/grid.odb
+	ENGINE_BUILD=$(ENGINE_BUILD) FEEDS_TOML=signoff/rxe_engine.feeds.toml openroad -no_init -exit flow/engine/feed_points.tcl > $(ENGINE_LOGS)/feeds.log 2>&1

@@ -11,8 +11,9 @@ set block [ord::get_db_block]
 
 # Outline
 # The engine is placed as is in the north row and mirrored (MX) in the south row, so its south edge faces the spine.
-set die_width 130.0
-set die_height 136.0
+# The size gives 46% utilization with the cells of the first synthesis at 40 tail states.
+set die_width 132.0
+set die_height 137.7
 set site_width 0.054
 set row_height 0.27
 set core_margin [expr {4 * $row_height}]
