@@ -29,7 +29,7 @@ OP_RESET = 7
 OP_CHECK_LATENCY = 8
 
 # Cycles for an engine to scan the bytes still in its ingress path once its events are out
-SETTLE_CYCLES = 256
+SETTLE_CYCLES = 128
 
 LETTERS = set(range(ord("a"), ord("z") + 1))
 DIGITS = set(range(ord("0"), ord("9") + 1))
@@ -47,6 +47,29 @@ def events_address(engine):
     return rxe.EVENTS + 16 * engine
 
 
+def is_table_word(address):
+    word = (address >> 2) & 0x3FFF
+    return (address >> 16) <= 8 and (rxe.CLASS <= word < rxe.CLASS + 256 or rxe.HEAD <= word < rxe.HEAD + 4096)
+
+
+class TableWatch(list):
+    """A model table that notes which script word wrote each entry, and which of those writes are ever read."""
+
+    def __init__(self, case, size):
+        super().__init__([None] * size)
+        self.case = case
+        self.source = [None] * size
+
+    def __setitem__(self, index, value):
+        super().__setitem__(index, value)
+        self.source[index] = len(self.case.words)
+
+    def __getitem__(self, index):
+        if self.source[index] is not None:
+            self.case.needed.add(self.source[index])
+        return super().__getitem__(index)
+
+
 # Script writer
 
 class Case:
@@ -56,6 +79,14 @@ class Case:
         self.model = rxe.Cluster()
         self.words = []
         self.bytes_sent = [0] * rxe.ENGINES
+        self.polled = [0] * rxe.ENGINES
+
+        # Table writes that no byte and no read ever uses are left out of the script, since APB time dominates
+        self.table_writes = set()
+        self.needed = set()
+        for engine in self.model.engines:
+            engine.class_table = TableWatch(self, 256)
+            engine.head_table = TableWatch(self, 4096)
 
     def op(self, code, payload):
         self.words.append((code << 156) | payload)
@@ -66,10 +97,12 @@ class Case:
         self.model.beat(data, keep, last, user)
         self.bytes_sent[engine] += bin(keep).count("1")
 
-    def write(self, address, data, error=False):
+    def write(self, address, data, error=False, keep=False):
         refused = self.model.apb_write(address, data)
         if refused != error:
             raise CaseError(f"{self.name}: write 0x{address:05x} refused={refused}, script expects {error}")
+        if is_table_word(address) and not refused and not keep:
+            self.table_writes.add(len(self.words))
         self.op(OP_APB_WRITE, address | (data << 20) | (int(refused) << 52))
 
     def read(self, address, mask=MASK32, error=False, idle=False):
@@ -108,6 +141,8 @@ class Case:
 
     def finish(self, folder):
         self.op(OP_END, 0)
+        unused = self.table_writes - self.needed
+        self.words = [word for index, word in enumerate(self.words) if index not in unused]
         script = [HEADER] + [f"{word:040x}\n" for word in self.words]
         expect = [HEADER, f"{len(self.model.events):020x}\n"]
         expect += [f"{(segment << 64) | event:020x}\n" for segment, event in self.model.events]
@@ -140,9 +175,15 @@ def resume_all(case):
 
 
 def settle(case, engines=range(rxe.ENGINES)):
-    """Wait until every event so far has left and every engine has scanned what it holds."""
+    """Wait until every event so far has left and every engine has scanned what it holds.
+
+    An engine whose event count has not moved since it was last polled has nothing on its way, so it is skipped.
+    """
     for engine in engines:
-        case.poll(events_address(engine))
+        count = case.model.event_counts[engine]
+        if case.polled[engine] != count:
+            case.poll(events_address(engine))
+            case.polled[engine] = count
     case.wait(SETTLE_CYCLES)
 
 
@@ -193,6 +234,22 @@ def load_tail(case, tables, address, every_register=False):
             case.write(address(rxe.COUNTER_BOUND + k), value)
 
 
+def broadcast_tail(case, state_cfg=None, successor=None, counter_bound=None):
+    """Write by broadcast the tail registers that change in some engine. Engines must be halted."""
+    engines = case.model.engines
+    for j, value in (state_cfg or {}).items():
+        if any(engine.state_cfg[j] != value for engine in engines):
+            case.write(rxe.broadcast_address(rxe.STATE_CFG + j), value)
+    for j, row in (successor or {}).items():
+        for half in range(2):
+            value = (row >> (32 * half)) & MASK32
+            if any((engine.successor[j] >> (32 * half)) & MASK32 != value for engine in engines):
+                case.write(rxe.broadcast_address(rxe.SUCCESSOR + 2 * j + half), value)
+    for k, value in (counter_bound or {}).items():
+        if any(engine.counter_bound[k] != value for engine in engines):
+            case.write(rxe.broadcast_address(rxe.COUNTER_BOUND + k), value)
+
+
 def load_tables(case, tables, engine=None, every_register=False):
     """Write CLASS, the HEAD rows of the states in use and the tail registers. Engines must be halted."""
     if engine is None:
@@ -203,6 +260,8 @@ def load_tables(case, tables, engine=None, every_register=False):
     for value in range(256):
         case.write(address(rxe.CLASS + value), tables.classes[value])
     for state, row in enumerate(tables.head):
+        if row is None:
+            continue
         for head_class in range(16):
             case.write(address(rxe.HEAD + 16 * state + head_class), row[head_class])
     load_tail(case, tables, address, every_register)
@@ -299,11 +358,21 @@ def web_tables():
     return tables
 
 
+def spread_states(tables, factor=0x4B):
+    """Renumber the head states by an odd factor, so that the states in use set and clear every bit."""
+    head = [None] * 256
+    for state, row in enumerate(tables.head):
+        if row is not None:
+            head[(state * factor) & 0xFF] = [(entry & ~0xFF) | ((entry & 0xFF) * factor & 0xFF) for entry in row]
+    tables.head = head
+
+
 def swap_tables():
     """Every byte matches in the head, so each event shows the head state that the context carries."""
     tables = literal_tables(
         [(b"abcdef", True, 5), (b"<", True, 0), (b"#", True, 3)],
         members=[(0, LETTERS), (1, {ord(">")})], match_all=True)
+    spread_states(tables)
     tables.state_cfg[0] = state_config(0, record=0)
     tables.successor[0] = states_mask(0, 1)
     tables.state_cfg[1] = state_config(1)
@@ -381,7 +450,52 @@ def dense_tables():
     return tables
 
 
-def random_tables(rng, states, tail_used):
+# Entry into any tail state: one to three bank bytes, then a selector byte that hands off into state
+# 14 * bank + selector. The bank states are spread over the state byte, so every bit of a saved head state is
+# both 0 and 1 somewhere.
+BANK_BYTE = ord("#")
+SELECTORS = b"ABCDEFGHIJKLMN"
+BANK_STATES = (0x5A, 0xA5, 0xFF)
+FILL_BYTE = ord(".")
+RUN_BYTE = ord("z")
+END_BYTE = ord("y")
+WORD_BYTES = bytes(sorted(set(range(256)) - set(SELECTORS) - {BANK_BYTE, FILL_BYTE, RUN_BYTE, END_BYTE}))[::5]
+
+
+def entry_bytes(j):
+    return bytes([BANK_BYTE] * (j // 14 + 1) + [SELECTORS[j % 14]])
+
+
+def selector_tables():
+    """Head DFA of the tail sweeps: bank bytes and selectors only, no head matches.
+
+    Membership bit 0 marks the bytes that a recording state takes, bits 1 and 2 the run byte of the long counters
+    and the byte that ends a run.
+    """
+    classes = [0] * 256
+    for value in WORD_BYTES:
+        classes[value] = 1 << 4
+    classes[RUN_BYTE] = 1 << 5
+    classes[END_BYTE] = 1 << 6
+    classes[BANK_BYTE] = 15
+    for index, value in enumerate(SELECTORS):
+        classes[value] = index + 1
+
+    head = [None] * 256
+    head[0] = [0] * 16
+    head[0][15] = BANK_STATES[0]
+    for bank, state in enumerate(BANK_STATES):
+        row = [0] * 16
+        row[15] = BANK_STATES[(bank + 1) % len(BANK_STATES)]
+        for index in range(len(SELECTORS)):
+            j = 14 * bank + index
+            if j < rxe.TAIL_STATES:
+                row[index + 1] = (1 << 9) | (j << 10)
+        head[state] = row
+    return Tables(classes, head)
+
+
+def random_tables(rng, states, tail_used, accept_rate=0.25):
     classes = [rng.getrandbits(32) for _ in range(256)]
     head = []
     for _ in range(states):
@@ -398,17 +512,17 @@ def random_tables(rng, states, tail_used):
             row.append(entry)
         head.append(row)
     tables = Tables(classes, head)
-    random_tail(rng, tables, tail_used)
+    random_tail(rng, tables, tail_used, accept_rate)
     return tables
 
 
-def random_tail(rng, tables, tail_used):
+def random_tail(rng, tables, tail_used, accept_rate=0.25):
     tables.state_cfg = {}
     tables.successor = {}
     tables.counter_bound = {}
     for j in range(tail_used):
         select = rng.randrange(24, 32) if rng.random() < 0.2 else rng.randrange(24)
-        accept = rng.random() < 0.25
+        accept = rng.random() < accept_rate
         counter = rng.randrange(4) if rng.random() < 0.35 else None
         mode = rng.choice([0, 0, 1, 2, 3])
         buffer = rng.randrange(2)
@@ -655,9 +769,12 @@ def case_regs(folder):
         case.write(rxe.engine_address(engine, rxe.STATUS), 0x1, error=True)
         case.read(rxe.engine_address(engine, rxe.CTRL))
 
-    # Tables for the traffic below, every tail register rewritten
+    # Tables for the traffic below, and the tail registers set back
     tables = web_tables()
-    load_tables(case, tables, every_register=True)
+    load_tables(case, tables)
+    broadcast_tail(case, {j: tables.state_cfg.get(j, 0) for j in range(rxe.TAIL_STATES)},
+                   {j: tables.successor.get(j, 0) for j in range(rxe.TAIL_STATES)},
+                   {k: tables.counter_bound.get(k, 0) for k in range(rxe.COUNTERS)})
     for value in (ord("G"), ord("5"), 0x41, 0xFF):
         case.read(rxe.engine_address(value % 8, rxe.CLASS + value))
     for state, head_class in (head_entry(tables, b"GET "), head_entry(tables, b"id="), (0, 0)):
@@ -712,6 +829,22 @@ def case_regs(folder):
                for engine in range(rxe.ENGINES)}
     send_shuffled(case, streams)
     settle(case)
+
+    # Every tail register of every engine, by broadcast and then a few apiece, all read back. Reads carry
+    # random write data, so a register that takes the data of a read is seen too.
+    halt_all(case)
+    tail_words = ([rxe.COUNTER_BOUND + k for k in range(rxe.COUNTERS)]
+                  + [rxe.STATE_CFG + j for j in range(rxe.TAIL_STATES)]
+                  + [rxe.SUCCESSOR + i for i in range(2 * rxe.TAIL_STATES)])
+    for word in tail_words:
+        case.write(rxe.broadcast_address(word), case.random.getrandbits(32))
+    for engine in range(rxe.ENGINES):
+        for word in (rxe.COUNTER_BOUND + engine % 4, rxe.STATE_CFG + 5 * engine + 2, rxe.SUCCESSOR + 9 * engine + 1):
+            case.write(rxe.engine_address(engine, word), case.random.getrandbits(32))
+    for engine in range(rxe.ENGINES):
+        for word in tail_words:
+            case.read(rxe.engine_address(engine, word))
+
     final_checks(case)
     return case.finish(folder)
 
@@ -730,10 +863,17 @@ def reset_traffic(case, rng, tables_text, open_flows):
     send_shuffled(case, streams)
 
 
-def after_reset_access(case, rng, index, core):
-    """The access and the beat that the bench places in the first cycle after the reset."""
+def after_reset_access(case, rng, index, core, slots=None):
+    """The access and the beat that the bench places in the first cycle after the reset.
+
+    With slots given, the beat goes on the engine's own slot as an old flow, so that nothing but the reset
+    tells the engine to start from the initial context.
+    """
     engine = index % rxe.ENGINES
-    beat = packet_beats(rng, rng.randrange(64), b"GET passwd", new=True, noise=True)
+    if slots is None:
+        beat = packet_beats(rng, rng.randrange(64), b"GET passwd", new=True, noise=True)
+    else:
+        beat = packet_beats(rng, slots[engine], b"T passwd", noise=True)
     if index % 2 == 0:
         case.read(rxe.ID)
         case.beat(engine, *beat[0])
@@ -750,6 +890,26 @@ def after_reset_access(case, rng, index, core):
         case.read(rxe.PEAK_OCCUPANCY + 16 * ((engine + 6) % 8))
 
 
+def last_packets_before_reset(case, rng, payload):
+    """Every engine ends on a packet of its own slot that leaves the head inside a literal, fully scanned."""
+    settle(case)
+    slots = [rng.randrange(64) for _ in range(rxe.ENGINES)]
+    send_shuffled(case, {engine: packet_beats(rng, slots[engine], payload, noise=True)
+                         for engine in range(rxe.ENGINES)})
+    settle(case)
+    return slots
+
+
+def first_packets_after_reset(case, rng, slots, done, payload):
+    """The same slots once more as old flows, which the reset has set back to the initial context."""
+    streams = {engine: packet_beats(rng, slots[engine], payload, noise=True)
+               for engine in range(rxe.ENGINES) if engine != done}
+    send_shuffled(case, streams)
+    streams = {engine: packet_beats(rng, rng.randrange(64), b"GET", new=True, noise=True)
+               + packet_beats(rng, slots[engine], b"GET " + payload, noise=True) for engine in range(rxe.ENGINES)}
+    send_shuffled(case, streams)
+
+
 def case_reset_core(folder):
     case = Case("reset_core", 303)
     rng = case.random
@@ -762,8 +922,13 @@ def case_reset_core(folder):
         reset_traffic(case, rng, web_text, open_flows={index % 8, (index + 3) % 8})
         if index % 3 == 2:
             case.drain()
+        slots = None
+        if index in (1, 6):
+            slots = last_packets_before_reset(case, rng, b" GE")
         case.reset(core=True, apb=False, length=12 if index == 5 else 0)
-        after_reset_access(case, rng, index, core=True)
+        after_reset_access(case, rng, index, core=True, slots=slots)
+        if slots is not None:
+            first_packets_after_reset(case, rng, slots, index % rxe.ENGINES, b"T passwd")
 
         # Tail registers are cleared by the reset, so reload them now and then
         if index in (3, 7, 9):
@@ -853,8 +1018,15 @@ def case_reset_both(folder):
             send_shuffled(case, waiting)
         else:
             send_shuffled(case, streams)
+        last_slots = None
+        if index == 4:
+            for engine in open_flows:
+                send_shuffled(case, {engine: open_flows[engine]})
+            last_slots = last_packets_before_reset(case, rng, alphabet[:3] * 3)
         case.reset(core=True, apb=True)
-        after_reset_access(case, rng, index, core=True)
+        after_reset_access(case, rng, index, core=True, slots=last_slots)
+        if last_slots is not None:
+            first_packets_after_reset(case, rng, last_slots, index % rxe.ENGINES, alphabet[3:9])
 
         if index % 2 == 1:
             settle(case)
@@ -924,6 +1096,62 @@ def case_swap(folder):
     return case.finish(folder)
 
 
+def halt_in_packet(case, rng, tables, group, scanning):
+    """The engines of group halt inside a packet that ends in HTTP, get tables rewritten that clear bits and resume,
+    while the engines of scanning go on. Their flows then continue from the saved context with the new tables."""
+    slots = {engine: 16 + engine for engine in group}
+    packets = {engine: packet_beats(rng, slots[engine], web_text(rng, 40 + 4 * engine)
+                                    + b" passwd id=12345 GET /x HTTP", new=True, noise=True) for engine in group}
+    send_shuffled(case, {engine: packets[engine][:3] for engine in group})
+    settle(case, engines=group)
+    for engine in group:
+        case.write(rxe.engine_address(engine, rxe.CTRL), 1)
+        case.read(rxe.engine_address(engine, rxe.CTRL))
+        case.read(status(engine), mask=0x1)
+        case.write(rxe.engine_address(engine, rxe.CLASS + ord("G")), 0, error=True)
+    streams = {engine: packet_beats(rng, 10 + engine, web_text(rng, 120)) for engine in scanning}
+    streams.update({engine: packets[engine][3:] for engine in group})
+    send_shuffled(case, streams)
+    for engine in group:
+        case.poll(status(engine), mask=0x3, value=0x3)
+
+    # Beats of the same flow wait in the halted engine
+    waiting = {engine: packet_beats(rng, slots[engine], b"/1.1 GET passwd id=98765 ", noise=True) for engine in group}
+    send_shuffled(case, {engine: waiting[engine][:1] for engine in group})
+
+    # Rewrite that clears bits, while the other engines keep scanning
+    streams = {engine: packet_beats(rng, 10 + engine, web_text(rng, 300)) for engine in scanning}
+    send_shuffled(case, streams)
+    changes = [
+        (rxe.CLASS + ord("G"), 0),
+        (rxe.CLASS + ord("7"), tables.classes[ord("7")] & ~0x10),
+    ]
+    state, head_class = head_entry(tables, b"passwd")
+    changes.append((rxe.HEAD + 16 * state + head_class, tables.head[state][head_class] & ~0x100))
+    state, head_class = head_entry(tables, b"id=")
+    changes.append((rxe.HEAD + 16 * state + head_class, tables.head[state][head_class] & ~0x200))
+    for engine in group:
+        for word, value in changes:
+            case.read(rxe.engine_address(engine, word))
+            case.write(rxe.engine_address(engine, word), value)
+            case.read(rxe.engine_address(engine, word))
+        case.write(rxe.engine_address(engine, rxe.STATE_CFG + 7 + engine), 0x123 + engine)
+        case.read(rxe.engine_address(engine, rxe.STATE_CFG + 7 + engine))
+        case.write(rxe.engine_address(engine, rxe.STATE_CFG + 7 + engine), 0x0)
+        case.read(rxe.engine_address(engine, rxe.STATE_CFG + 7 + engine))
+    case.read(rxe.engine_address(scanning[0], rxe.CLASS + ord("G")), error=True)
+
+    # Resume, the flows go on from their saved context with the new tables
+    for engine in group:
+        case.write(rxe.engine_address(engine, rxe.CTRL), 0)
+        case.read(status(engine), mask=0x1)
+    flows = {engine: waiting[engine][1:] + packet_beats(rng, slots[engine], b"GET passwd id=44444 HTTP/ abc",
+                                                        noise=True) for engine in group}
+    send_shuffled(case, flows)
+    settle(case)
+    return slots
+
+
 def case_halt(folder):
     case = Case("halt", 707)
     rng = case.random
@@ -935,68 +1163,148 @@ def case_halt(folder):
     streams = {engine: packet_beats(rng, 10 + engine, web_text(rng, 200), new=True) for engine in range(8)}
     send_shuffled(case, streams)
 
-    # Engine 2 halts inside a packet that ends in HTTP
-    slot = 21
-    packet = packet_beats(rng, slot, web_text(rng, 60) + b" passwd id=12345 GET /x HTTP", new=True, noise=True)
-    send_shuffled(case, {2: packet[:3]})
-    settle(case, engines=[2])
-    case.write(rxe.engine_address(2, rxe.CTRL), 1)
-    case.read(rxe.engine_address(2, rxe.CTRL))
-    case.read(status(2), mask=0x1)
-    case.write(rxe.engine_address(2, rxe.CLASS + ord("G")), 0, error=True)
-    others = {engine: packet_beats(rng, 10 + engine, web_text(rng, 120)) for engine in range(8) if engine != 2}
-    others[2] = packet[3:]
-    send_shuffled(case, others)
-    case.poll(status(2), mask=0x3, value=0x3)
+    # Half of the engines at a time halt inside a packet
+    slots = halt_in_packet(case, rng, tables, [0, 2, 5, 7], [1, 3, 4, 6])
+    slots.update(halt_in_packet(case, rng, tables, [1, 3, 4, 6], [0, 2, 5, 7]))
 
-    # Beats of the same flow wait in the halted engine
-    waiting = packet_beats(rng, slot, b"/1.1 GET passwd id=98765 ", noise=True)
-    send_shuffled(case, {2: waiting[:1]})
-
-    # Rewrite that clears bits, while the other engines keep scanning
-    others = {engine: packet_beats(rng, 10 + engine, web_text(rng, 300)) for engine in range(8) if engine != 2}
-    send_shuffled(case, others)
-    changes = [
-        (rxe.CLASS + ord("G"), 0),
-        (rxe.CLASS + ord("7"), tables.classes[ord("7")] & ~0x10),
-    ]
-    state, head_class = head_entry(tables, b"passwd")
-    changes.append((rxe.HEAD + 16 * state + head_class, tables.head[state][head_class] & ~0x100))
-    state, head_class = head_entry(tables, b"id=")
-    changes.append((rxe.HEAD + 16 * state + head_class, tables.head[state][head_class] & ~0x200))
-    for word, value in changes:
-        case.read(rxe.engine_address(2, word))
-        case.write(rxe.engine_address(2, word), value)
-        case.read(rxe.engine_address(2, word))
-    case.write(rxe.engine_address(2, rxe.STATE_CFG + 7), 0x123)
-    case.read(rxe.engine_address(2, rxe.STATE_CFG + 7))
-    case.write(rxe.engine_address(2, rxe.STATE_CFG + 7), 0x0)
-    case.read(rxe.engine_address(2, rxe.STATE_CFG + 7))
-    case.read(rxe.engine_address(5, rxe.CLASS + ord("G")), error=True)
-
-    # Resume, the flow goes on from its saved context with the new tables
-    case.write(rxe.engine_address(2, rxe.CTRL), 0)
-    case.read(status(2), mask=0x1)
-    flow = waiting[1:] + packet_beats(rng, slot, b"GET passwd id=44444 HTTP/ abc", noise=True)
-    send_shuffled(case, {2: flow})
+    # Every engine halts between packets, by one broadcast
+    halt_all(case)
+    for engine in range(rxe.ENGINES):
+        case.read(rxe.engine_address(engine, rxe.CLASS + ord("G")))
+        case.write(rxe.engine_address(engine, rxe.CLASS + ord("G")), tables.classes[ord("G")])
+    resume_all(case)
+    streams = {engine: packet_beats(rng, 10 + engine, b"GET HTTP/ passwd id=5555 " + web_text(rng, 80))
+               + packet_beats(rng, slots[engine], b"GET HTTP/ passwd id=5555", noise=True) for engine in range(8)}
+    send_shuffled(case, streams)
     settle(case)
 
-    # Engine 6 halts between packets, engine 2 once more
-    for engine in (6, 2):
-        case.write(rxe.engine_address(engine, rxe.CTRL), 1)
-        case.poll(status(engine), mask=0x3, value=0x3)
-    case.read(rxe.engine_address(6, rxe.CLASS + ord("G")))
-    case.read(rxe.engine_address(2, rxe.CLASS + ord("G")))
-    case.write(rxe.engine_address(2, rxe.CLASS + ord("G")), tables.classes[ord("G")])
-    for engine in (6, 2):
-        case.write(rxe.engine_address(engine, rxe.CTRL), 0)
-    streams = {engine: packet_beats(rng, 10 + engine, b"GET HTTP/ passwd id=5555 " + web_text(rng, 80))
-               for engine in range(8)}
-    streams[2] = packet_beats(rng, slot, b"GET HTTP/ passwd id=5555", noise=True)
-    send_shuffled(case, streams)
+    # Halts that fall while the engines still scan queued packets, so that a packet start that has already been
+    # decided is dropped and decided again after the resume. A match on every byte slows the engines down to
+    # the event port, the streams end together, and the head state counts the bytes of each flow modulo 8.
+    halt_all(case)
+    for state in range(8):
+        case.write(rxe.broadcast_address(rxe.HEAD + 16 * state), ((state + 1) % 8) | (1 << 8))
+    resume_all(case)
+    letters = b"bcfgjkmnoqruvxyz"
+    for _ in range(3):
+        sizes = [rng.randrange(1, 12) for _ in range(24)]
+        streams = {}
+        for engine in range(rxe.ENGINES):
+            rng.shuffle(sizes)
+            lanes = {8 * lane + engine: [random_payload(rng, size, letters) for size in sizes[lane::4]]
+                     for lane in range(4)}
+            streams[engine] = interleave_lanes(rng, lanes)
+        send_round_robin(case, streams)
+        halt_all(case)
+        resume_all(case)
     settle(case)
     final_checks(case)
     return case.finish(folder)
+
+
+def sweep_states(sweep):
+    """Pairs of a recording and a comparing state. Over four sweeps every state records and compares on both
+    buffers, and is bound to each of the four counters once."""
+    state_cfg = {}
+    for pair in range(rxe.TAIL_STATES // 2):
+        record = 2 * pair + sweep % 2
+        compare = 2 * pair + 1 - sweep % 2
+        buffer = (pair + sweep // 2) % 2
+        state_cfg[record] = state_config(0, counter=(record + sweep) % 4, record=buffer)
+        state_cfg[compare] = state_config(24, accept=True, counter=(compare + sweep) % 4, compare=buffer)
+    return state_cfg
+
+
+SWEEP_BOUNDS = (bound(1, 255), bound(2, 12), bound(3, 9), bound(0, 8))
+PROBE_STATES = 35
+RUN_END = PROBE_STATES
+RUN_BOUND = bound(2, 255)
+
+
+def sweep_sequences(rng, sweep, engine):
+    """For every pair: record a word, then compare it twice over, so that the count of the comparing state passes
+    the bounds of SWEEP_BOUNDS. One word is over the 8-byte limit, and the last one differs in one byte."""
+    sequences = []
+    for pair in range(rxe.TAIL_STATES // 2):
+        record = 2 * pair + sweep % 2
+        compare = 2 * pair + 1 - sweep % 2
+        sizes = [1, 4 + (pair + sweep) % 2, 7, 9, 2 + (pair + sweep + engine) % 7]
+        for index, size in enumerate(sizes):
+            word = bytes(rng.choice(WORD_BYTES) for _ in range(size))
+            again = bytearray(word)
+            if index == len(sizes) - 1:
+                position = rng.randrange(size)
+                again[position] = rng.choice([value for value in WORD_BYTES if value != word[position]])
+            sequences.append(entry_bytes(record) + word + entry_bytes(compare) + bytes(again) * 2
+                             + bytes([FILL_BYTE]))
+    rng.shuffle(sequences)
+    return sequences
+
+
+def interleave_lanes(rng, lanes):
+    """Packets of several flows, taking turns so that almost every packet boundary is a context swap.
+
+    lanes maps a slot to its list of packets; the first packet of each lane starts a new flow.
+    """
+    beats = []
+    queues = {slot: deque(packets) for slot, packets in lanes.items() if packets}
+    started = set()
+    previous = None
+    while queues:
+        choices = [slot for slot in sorted(queues) if slot != previous] or sorted(queues)
+        slot = rng.choice(choices)
+        payload = queues[slot].popleft()
+        beats += packet_beats(rng, slot, payload, new=slot not in started, noise=True)
+        started.add(slot)
+        previous = slot
+        if not queues[slot]:
+            del queues[slot]
+    return beats
+
+
+def cut_randomly(rng, stream, shortest=1, longest=16):
+    packets = []
+    index = 0
+    while index < len(stream):
+        size = rng.randint(shortest, longest)
+        packets.append(stream[index:index + size])
+        index += size
+    return packets
+
+
+def probe_packets(rng, states):
+    """Packets that end on a selector, so that one candidate state waits in the saved context, and packets cut
+    inside an entry, so that the context holds a bank state and no candidate."""
+    packets = []
+    current = bytearray()
+    for j in states:
+        entry = entry_bytes(j)
+        current += bytes([FILL_BYTE] * rng.randrange(1, 3))
+        if rng.random() < 0.5:
+            cut = rng.randrange(1, len(entry))
+            packets.append(bytes(current + entry[:cut]))
+            current = bytearray(entry[cut:])
+        else:
+            current += entry
+        packets.append(bytes(current))
+        current = bytearray()
+    return packets
+
+
+def run_packets(counter):
+    """Runs on one long counter, whose state hands the run end a candidate while it may exit.
+
+    A run of 2**b bytes is saved and loaded, and one more byte must still find it able to exit. Runs of 254 and
+    255 bytes, saved at counts 85 and 170, end just before and just at the fail at 255.
+    """
+    entry = entry_bytes(PROBE_STATES + 1 + counter)
+    run, end = bytes([RUN_BYTE]), bytes([END_BYTE])
+    packets = []
+    for bit in range(8):
+        packets += [entry + run * (1 << bit), run + end]
+    for size in (254, 255):
+        packets += [entry + run * 85, run * 85, run * (size - 170) + end]
+    return packets
 
 
 def case_counters(folder):
@@ -1021,26 +1329,71 @@ def case_counters(folder):
         # <word>word on buffer 0
         [b"<abc>abc <abc>abd <ab>abab <abcdefgh>abcdefgh <abcdefghi>abcdefghi <ab <cd>cd <a>a <>x"],
         # [word]word! on buffer 1, then both buffers in turn
-        [b"[ab]ab! [ab]ab? [abc]abc!! <ab>ab[cd]cd! <ef>ef [ef]ef! [q]q!"],
+        [b"[ab]ab! [ab]ab? [abc]abc!! <ab>ab[cd]cd! <ef>ef [ef]ef! [q]q! [abcdefgh]abcdefgh!"],
         # Counts and compares across packets of one flow
         [b"y" + b"b" * 120, b"b" * 120, b"b" * 20 + b" <kl>k", b"l [mn]m", b"n!", b"xa", b"a", b"a"],
         # Overlapping starts share the counter
         [b"xxaaa yybbb xaxaa uucccccc %%ababab"],
-        [rng.choice([b"a", b"b", b"c", b"x", b"y", b"<", b">", b"[", b"]", b"!", b"%", b"u"])
-         for _ in range(400)],
     ]
+
+    # Every text on every engine, in another order on each, with another flow in between
     streams = {}
     for engine in range(rxe.ENGINES):
         beats = []
-        packets = texts[engine]
-        if engine == 7:
-            packets = [b"".join(packets[index:index + 40]) for index in range(0, len(packets), 40)]
+        order = texts[engine % len(texts):] + texts[:engine % len(texts)]
+        packets = [payload for text in order for payload in text]
+        noise = [rng.choice([b"a", b"b", b"c", b"x", b"y", b"<", b">", b"[", b"]", b"!", b"%", b"u"])
+                 for _ in range(160)]
+        packets += [b"".join(noise[index:index + 40]) for index in range(0, len(noise), 40)]
         for index, payload in enumerate(packets):
             beats += packet_beats(rng, 4 + engine, payload, new=index == 0, noise=True)
-
-            # Another flow in between
             beats += packet_beats(rng, 40 + engine, b"y" + b"b" * 7 + b"<a>", noise=True)
         streams[engine] = beats
+    send_shuffled(case, streams)
+    settle(case)
+
+    # Tail sweeps, every state in every role on every engine, with contexts swapped in mid-match
+    halt_all(case)
+    load_tables(case, selector_tables())
+    broadcast_tail(case, successor={j: 1 << j for j in range(rxe.TAIL_STATES)},
+                   counter_bound=dict(enumerate(SWEEP_BOUNDS)))
+    for sweep in range(4):
+        if sweep:
+            halt_all(case)
+        broadcast_tail(case, state_cfg=sweep_states(sweep))
+        resume_all(case)
+        streams = {}
+        for engine in range(rxe.ENGINES):
+            sequences = sweep_sequences(rng, sweep, engine)
+            lanes = {}
+            for lane in range(4):
+                stream = b"".join(sequences[lane::4])
+                lanes[8 * lane + engine + 1] = cut_randomly(rng, stream)
+            streams[engine] = interleave_lanes(rng, lanes)
+        send_shuffled(case, streams)
+        settle(case)
+
+    # Probes of the saved candidate vector, and long counts saved in mid-run
+    halt_all(case)
+    state_cfg = {j: state_config(24, accept=True) for j in range(PROBE_STATES)}
+    state_cfg[RUN_END] = state_config(2, accept=True)
+    successor = {j: 0 for j in range(PROBE_STATES + 1)}
+    for k in range(rxe.COUNTERS):
+        state_cfg[RUN_END + 1 + k] = state_config(1, counter=k)
+        successor[RUN_END + 1 + k] = states_mask(RUN_END + 1 + k, RUN_END)
+    broadcast_tail(case, state_cfg, successor, {k: RUN_BOUND for k in range(rxe.COUNTERS)})
+    resume_all(case)
+    streams = {}
+    for engine in range(rxe.ENGINES):
+        states = list(range(PROBE_STATES))
+        rng.shuffle(states)
+        lanes = {}
+        for lane in range(3):
+            lanes[8 * lane + engine + 2] = probe_packets(rng, states[lane::3])
+        runs = [packet for counter in range(rxe.COUNTERS) for packet in run_packets(counter)]
+        lanes[60 - engine] = runs
+        lanes[30 + engine] = [bytes([rng.choice(b"#.")]) for _ in runs]
+        streams[engine] = interleave_lanes(rng, lanes)
     send_shuffled(case, streams)
     settle(case)
     final_checks(case)
@@ -1072,7 +1425,7 @@ def case_random(folder):
     case = Case("random", 1010)
     rng = case.random
     alphabet = bytes(rng.randrange(256) for _ in range(16))
-    tables = random_tables(rng, states=16, tail_used=16)
+    tables = random_tables(rng, states=16, tail_used=rxe.TAIL_STATES, accept_rate=0.1)
     halt_all(case)
     load_tables(case, tables)
     resume_all(case)
@@ -1084,7 +1437,7 @@ def case_random(folder):
     # New tail and a few head rows while every engine is halted
     settle(case)
     halt_all(case)
-    random_tail(rng, tables, 16)
+    random_tail(rng, tables, rxe.TAIL_STATES, accept_rate=0.1)
     load_tail(case, tables, rxe.broadcast_address, every_register=True)
     for _ in range(24):
         state, head_class = rng.randrange(16), rng.randrange(16)
@@ -1116,7 +1469,7 @@ def case_latency(folder):
     slots = [1, 2, 1, 3, 3, 1, 2, 1, 2, 1, 1, 4, 5, 4, 5, 5, 6, 2, 7, 2, 1, 1]
     beats = []
     for index, (size, slot) in enumerate(zip(sizes * 2, slots * 2)):
-        payload = random_payload(rng, size, bytes(range(256)))
+        payload = random_payload(rng, size, bytes(range(0x20, 0x40)))
         beats += packet_beats(rng, slot, payload, new=index in (3, 9, 30), noise=True)
     send_shuffled(case, {0: beats})
     settle(case, engines=[0])

@@ -10,9 +10,12 @@ module rxe_cluster_tb;
   localparam int PACKET_HISTORY = 1 << 15;
   localparam int LATENCY_LIMIT = 13;
   localparam int SHORT_SWAP_EXTRA = 2;
-  localparam int POLL_LIMIT = 20000;
+  // A hanging mutant must fail within about 50 us of a poll
+  localparam int POLL_LIMIT = 600;
   localparam int APB_TIMEOUT = 2000;
   localparam int RESET_MIN_PCLK = 8;
+  localparam int RESET_INSIDE_PCLK = 12;
+  localparam int PHASE_INSIDE = -3;
   localparam logic [31:0] ID_VALUE = 32'h5258_4531;
   localparam logic [19:0] ADDRESS_ID = 20'h90000;
   localparam logic [19:0] ADDRESS_CONFIG = 20'h90004;
@@ -241,9 +244,9 @@ module rxe_cluster_tb;
     if ($value$plusargs("seed=%d", value)) seed = value;
     max_errors = 3;
     if ($value$plusargs("max_errors=%d", value)) max_errors = value;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 5000;
     if ($value$plusargs("watchdog=%d", value)) watchdog_cycles = value;
-    max_cycles = 4000000;
+    max_cycles = 0;
     if ($value$plusargs("max_cycles=%d", value)) max_cycles = value;
     warm_beats = 8;
     if ($value$plusargs("warm=%d", value)) warm_beats = value;
@@ -288,8 +291,27 @@ module rxe_cluster_tb;
     end
     if (expected[count + 1] !== '1) fail($sformatf("%s holds more events than its count %0d", expect_file, count));
     for (int engine = 0; engine < ENGINES; engine++) expected_next[engine] = 0;
-    $display("%0d expected events", count);
+    if (max_cycles == 0) max_cycles = cycle_budget(count);
+    $display("%0d expected events, at most %0d cycles", count, max_cycles);
   endtask
+
+  // Twice an estimate of the run from its script (an APB access takes about 56 clk cycles), so that a mutant
+  // that only slows the cluster down fails too
+  function automatic int cycle_budget(int events);
+    longint budget;
+    budget = 4000 + 3 * longint'(events);
+    for (int i = 0; i < SCRIPT_WORDS && script[i] !== '1; i++)
+      case (script[i][159:156])
+        OP_BEAT: budget += 3;
+        OP_APB_WRITE, OP_APB_READ: budget += 80;
+        OP_POLL: budget += 400;
+        OP_WAIT: budget += longint'(script[i][31:0]);
+        OP_RESET: budget += 1500;
+        default: ;
+      endcase
+    budget *= 2;
+    return budget > 64'd2_000_000_000 ? 2_000_000_000 : int'(budget);
+  endfunction
 
   task automatic clear_state();
     script_pc = 0;
@@ -879,7 +901,8 @@ module rxe_cluster_tb;
     bit aborted;
     int edges;
 
-    apb_transfer(write, address, data, start_now, rdata, error, aborted, edges);
+    // apb_pwdata of a read carries noise, so that a read which stores its data anywhere shows up
+    apb_transfer(write, address, write ? data : next_random(RANDOM_APB), start_now, rdata, error, aborted, edges);
     if (aborted) fail($sformatf("APB access to 0x%05h abandoned", address));
     if (error !== error_expected)
       fail($sformatf("APB %s of 0x%05h: apb_pslverr %b, expected %b", access_name(write), address, error,
@@ -917,7 +940,7 @@ module rxe_cluster_tb;
 
     reads = 0;
     forever begin
-      apb_transfer(0, word[19:0], '0, 0, rdata, error, aborted, edges);
+      apb_transfer(0, word[19:0], next_random(RANDOM_APB), 0, rdata, error, aborted, edges);
       reads++;
       if (error !== 1'b0 || aborted) begin
         fail($sformatf("POLL read of 0x%05h refused", word[19:0]));
@@ -967,34 +990,39 @@ module rxe_cluster_tb;
   endfunction
 
   // One reset pulse of the given kind, with rst_n or presetn falling in pclk cycle `phase` of an access that starts
-  // two pclk cycles in (-1: one cycle before its setup, -2: no access at all)
+  // two pclk cycles in (-1: one cycle before its setup, -2: no access at all, PHASE_INSIDE: the access starts
+  // four cycles after the reset, inside a long one)
   task automatic reset_pulse(bit core, bit apb, int phase, real fraction, int length, bit last, int engine);
     real lead;
     real asserted_at;
     bit access_done;
+    int access_delay;
 
     @(negedge pclk);
-    if (phase == 0) lead = 2.0 * pclk_period + fraction * 0.5 * pclk_period;
+    access_delay = 2;
+    if (phase == PHASE_INSIDE) begin
+      lead = fraction * 0.5 * pclk_period;
+      access_delay = 4;
+    end else if (phase == 0) lead = 2.0 * pclk_period + fraction * 0.5 * pclk_period;
     else lead = 2.0 * pclk_period + (real'(phase) - 0.5 + fraction) * pclk_period;
     asserted_at = -1.0;
-    access_done = phase < -1;
+    access_done = phase < -1 && phase != PHASE_INSIDE;
     if (verbose)
       $display("%0.3f ns reset rst_n %0d presetn %0d, phase %0d of an access of %0d edges", $realtime, core, apb, phase,
                last_access_edges);
 
     fork
-      if (phase >= -1) begin : access_in_progress
+      if (phase >= -1 || phase == PHASE_INSIDE) begin : access_in_progress
         logic [31:0] rdata;
         logic error;
         bit aborted;
         int edges;
         int after;
 
-        @(negedge pclk);
-        @(negedge pclk);
+        repeat (access_delay) @(negedge pclk);
         // A core reset is probed with a halt request, which must not come back after the reset
         if (core) apb_transfer(1, control_address(engine), 32'h1, 1, rdata, error, aborted, edges);
-        else apb_transfer(0, ADDRESS_CONFIG, '0, 1, rdata, error, aborted, edges);
+        else apb_transfer(0, ADDRESS_CONFIG, next_random(RANDOM_APB), 1, rdata, error, aborted, edges);
         if (verbose)
           $display("%0.3f ns access in progress: %0d edges, apb_pslverr %b, aborted %0d, reset fell at %0.3f ns", $realtime,
                    edges, error, aborted, asserted_at);
@@ -1052,11 +1080,13 @@ module rxe_cluster_tb;
     access_edges = last_access_edges > 1 ? last_access_edges : 6;
     current_segment++;
 
-    // The first reset of each kind alone is swept over every pclk cycle of an access, later ones take one phase each
+    // The first reset of each kind alone is swept over every pclk cycle of an access, later ones take one phase each.
+    // A long core reset also gets an access that starts well inside it, which must be refused.
     if (kind != 2 && reset_sweep && resets_done[kind] == 0)
       for (int phase = core ? -1 : 0; phase <= access_edges; phase++) phases.push_back(phase);
     else
       phases.push_back(apb ? (resets_done[kind] * 3) % (access_edges + 1) : (resets_done[kind] * 3) % (access_edges + 2) - 1);
+    if (core && length >= RESET_INSIDE_PCLK) phases.push_front(PHASE_INSIDE);
     resets_done[kind]++;
 
     if (core) ingress_hold = 1;
