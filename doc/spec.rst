@@ -986,13 +986,13 @@ the engines where they stand. The cases are generated into ``tests/cases`` by ``
 Run               What it covers
 ================  =========================================================================================
 workload          64 flows, equal byte totals per engine, prints ``FIGURE bytes_per_cycle``
-regs              Register map, refused accesses, malformed beats, statistics
+regs              Register map, refused accesses, malformed beats, statistics, read-back of every tail word
 reset_core        ``rst_n`` alone in mid-traffic and in each ``pclk`` cycle of an access
 reset_apb         ``presetn`` alone in mid-traffic and in each ``pclk`` cycle of an access
 reset_both        Both resets from a random state, at the minimum length
 swap              Short packets between swaps, split matches and back-references, new flows, stalls in swaps
-halt              Halt in mid-packet, table rewrite, resume
-counters          Bounded repetition, captures and back-references
+halt              Halt in mid-packet on every engine, table rewrite, resume, a halt under event back-pressure
+counters          Bounded repetition, captures and back-references on all engines, every state and buffer
 backpressure      A match on every byte with random ``m_evt_ready``, then one event per cycle
 random            Random tables and packets on all engines
 latency           The 13-cycle bound for every byte, first bytes after a swap included
