@@ -6,8 +6,8 @@ variant = "base"
 
 [files]
 synth = "build/rxe_cluster/1_synth.v"
-odb = "build/rxe_cluster/6_final.odb"
-gds = "build/rxe_cluster/6_final.gds"
+odb = "build/rxe_cluster/final.odb"
+gds = "build/rxe_cluster/final.gds"
 
 # Ports that the specification gives no budget: scan chains, clocks, resets and test controls
 [[timing.port]]
@@ -62,7 +62,7 @@ driver = "BUFx4_ASAP7_75t_L"
 [[macro]]
 name = "rxe_engine"
 lef = "build/rxe_engine/views/rxe_engine.lef"
-gds = "build/rxe_engine/6_final.gds"
+gds = "build/rxe_engine/final.gds"
 lib = { slow = "build/rxe_engine/views/rxe_engine_SS.lib", typical = "build/rxe_engine/views/rxe_engine_TT.lib", fast = "build/rxe_engine/views/rxe_engine_FF.lib" }
 
 # SRAMs inside the engines
@@ -134,6 +134,12 @@ from = ["u_reset_control.u_core_reset.stage*"]
 to = ["u_reset_control.u_core_reset_to_apb.stage*"]
 reason = "the synchronized core reset, copied into pclk by two flops so that the APB side refuses accesses while the core is in reset"
 
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word-addressed, and apb_pready rises at the earliest in the cycle after the setup phase, which is always an access phase"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
@@ -141,138 +147,138 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's four chains are stitched after placement, and scan_out[35:32] are tied low until then"
 
-# Bumps: one VDD and one VSS bump every 50 um each way, each a 16 um pad over one M9 strap of its
-# net. VDD pads are centred at (25 + 50i, 25 + 50j) and VSS pads at (50 + 50i, 50 + 50j), and each
-# feeds its strap at five points 4 um apart along the pad.
+# Bumps: one VDD and one VSS bump every 50 um each way, VDD pads centred at (25 + 50i, 25 + 50j) and
+# VSS pads at (50 + 50i, 50 + 50j). Each 16 um pad feeds the M9 straps of its net that lie under it
+# (one for VDD, two for VSS) at five points 4 um apart.
 [power]
 sources.VDD = [
-    ["M9", 23.0, 17.0], ["M9", 23.0, 21.0], ["M9", 23.0, 25.0], ["M9", 23.0, 29.0], ["M9", 23.0, 33.0],
-    ["M9", 73.0, 17.0], ["M9", 73.0, 21.0], ["M9", 73.0, 25.0], ["M9", 73.0, 29.0], ["M9", 73.0, 33.0],
-    ["M9", 123.0, 17.0], ["M9", 123.0, 21.0], ["M9", 123.0, 25.0], ["M9", 123.0, 29.0], ["M9", 123.0, 33.0],
-    ["M9", 173.0, 17.0], ["M9", 173.0, 21.0], ["M9", 173.0, 25.0], ["M9", 173.0, 29.0], ["M9", 173.0, 33.0],
-    ["M9", 223.0, 17.0], ["M9", 223.0, 21.0], ["M9", 223.0, 25.0], ["M9", 223.0, 29.0], ["M9", 223.0, 33.0],
-    ["M9", 273.0, 17.0], ["M9", 273.0, 21.0], ["M9", 273.0, 25.0], ["M9", 273.0, 29.0], ["M9", 273.0, 33.0],
-    ["M9", 323.0, 17.0], ["M9", 323.0, 21.0], ["M9", 323.0, 25.0], ["M9", 323.0, 29.0], ["M9", 323.0, 33.0],
-    ["M9", 373.0, 17.0], ["M9", 373.0, 21.0], ["M9", 373.0, 25.0], ["M9", 373.0, 29.0], ["M9", 373.0, 33.0],
-    ["M9", 423.0, 17.0], ["M9", 423.0, 21.0], ["M9", 423.0, 25.0], ["M9", 423.0, 29.0], ["M9", 423.0, 33.0],
-    ["M9", 473.0, 17.0], ["M9", 473.0, 21.0], ["M9", 473.0, 25.0], ["M9", 473.0, 29.0], ["M9", 473.0, 33.0],
-    ["M9", 523.0, 17.0], ["M9", 523.0, 21.0], ["M9", 523.0, 25.0], ["M9", 523.0, 29.0], ["M9", 523.0, 33.0],
-    ["M9", 573.0, 17.0], ["M9", 573.0, 21.0], ["M9", 573.0, 25.0], ["M9", 573.0, 29.0], ["M9", 573.0, 33.0],
-    ["M9", 23.0, 67.0], ["M9", 23.0, 71.0], ["M9", 23.0, 75.0], ["M9", 23.0, 79.0], ["M9", 23.0, 83.0],
-    ["M9", 73.0, 67.0], ["M9", 73.0, 71.0], ["M9", 73.0, 75.0], ["M9", 73.0, 79.0], ["M9", 73.0, 83.0],
-    ["M9", 123.0, 67.0], ["M9", 123.0, 71.0], ["M9", 123.0, 75.0], ["M9", 123.0, 79.0], ["M9", 123.0, 83.0],
-    ["M9", 173.0, 67.0], ["M9", 173.0, 71.0], ["M9", 173.0, 75.0], ["M9", 173.0, 79.0], ["M9", 173.0, 83.0],
-    ["M9", 223.0, 67.0], ["M9", 223.0, 71.0], ["M9", 223.0, 75.0], ["M9", 223.0, 79.0], ["M9", 223.0, 83.0],
-    ["M9", 273.0, 67.0], ["M9", 273.0, 71.0], ["M9", 273.0, 75.0], ["M9", 273.0, 79.0], ["M9", 273.0, 83.0],
-    ["M9", 323.0, 67.0], ["M9", 323.0, 71.0], ["M9", 323.0, 75.0], ["M9", 323.0, 79.0], ["M9", 323.0, 83.0],
-    ["M9", 373.0, 67.0], ["M9", 373.0, 71.0], ["M9", 373.0, 75.0], ["M9", 373.0, 79.0], ["M9", 373.0, 83.0],
-    ["M9", 423.0, 67.0], ["M9", 423.0, 71.0], ["M9", 423.0, 75.0], ["M9", 423.0, 79.0], ["M9", 423.0, 83.0],
-    ["M9", 473.0, 67.0], ["M9", 473.0, 71.0], ["M9", 473.0, 75.0], ["M9", 473.0, 79.0], ["M9", 473.0, 83.0],
-    ["M9", 523.0, 67.0], ["M9", 523.0, 71.0], ["M9", 523.0, 75.0], ["M9", 523.0, 79.0], ["M9", 523.0, 83.0],
-    ["M9", 573.0, 67.0], ["M9", 573.0, 71.0], ["M9", 573.0, 75.0], ["M9", 573.0, 79.0], ["M9", 573.0, 83.0],
-    ["M9", 23.0, 117.0], ["M9", 23.0, 121.0], ["M9", 23.0, 125.0], ["M9", 23.0, 129.0], ["M9", 23.0, 133.0],
-    ["M9", 73.0, 117.0], ["M9", 73.0, 121.0], ["M9", 73.0, 125.0], ["M9", 73.0, 129.0], ["M9", 73.0, 133.0],
-    ["M9", 123.0, 117.0], ["M9", 123.0, 121.0], ["M9", 123.0, 125.0], ["M9", 123.0, 129.0], ["M9", 123.0, 133.0],
-    ["M9", 173.0, 117.0], ["M9", 173.0, 121.0], ["M9", 173.0, 125.0], ["M9", 173.0, 129.0], ["M9", 173.0, 133.0],
-    ["M9", 223.0, 117.0], ["M9", 223.0, 121.0], ["M9", 223.0, 125.0], ["M9", 223.0, 129.0], ["M9", 223.0, 133.0],
-    ["M9", 273.0, 117.0], ["M9", 273.0, 121.0], ["M9", 273.0, 125.0], ["M9", 273.0, 129.0], ["M9", 273.0, 133.0],
-    ["M9", 323.0, 117.0], ["M9", 323.0, 121.0], ["M9", 323.0, 125.0], ["M9", 323.0, 129.0], ["M9", 323.0, 133.0],
-    ["M9", 373.0, 117.0], ["M9", 373.0, 121.0], ["M9", 373.0, 125.0], ["M9", 373.0, 129.0], ["M9", 373.0, 133.0],
-    ["M9", 423.0, 117.0], ["M9", 423.0, 121.0], ["M9", 423.0, 125.0], ["M9", 423.0, 129.0], ["M9", 423.0, 133.0],
-    ["M9", 473.0, 117.0], ["M9", 473.0, 121.0], ["M9", 473.0, 125.0], ["M9", 473.0, 129.0], ["M9", 473.0, 133.0],
-    ["M9", 523.0, 117.0], ["M9", 523.0, 121.0], ["M9", 523.0, 125.0], ["M9", 523.0, 129.0], ["M9", 523.0, 133.0],
-    ["M9", 573.0, 117.0], ["M9", 573.0, 121.0], ["M9", 573.0, 125.0], ["M9", 573.0, 129.0], ["M9", 573.0, 133.0],
-    ["M9", 23.0, 167.0], ["M9", 23.0, 171.0], ["M9", 23.0, 175.0], ["M9", 23.0, 179.0], ["M9", 23.0, 183.0],
-    ["M9", 73.0, 167.0], ["M9", 73.0, 171.0], ["M9", 73.0, 175.0], ["M9", 73.0, 179.0], ["M9", 73.0, 183.0],
-    ["M9", 123.0, 167.0], ["M9", 123.0, 171.0], ["M9", 123.0, 175.0], ["M9", 123.0, 179.0], ["M9", 123.0, 183.0],
-    ["M9", 173.0, 167.0], ["M9", 173.0, 171.0], ["M9", 173.0, 175.0], ["M9", 173.0, 179.0], ["M9", 173.0, 183.0],
-    ["M9", 223.0, 167.0], ["M9", 223.0, 171.0], ["M9", 223.0, 175.0], ["M9", 223.0, 179.0], ["M9", 223.0, 183.0],
-    ["M9", 273.0, 167.0], ["M9", 273.0, 171.0], ["M9", 273.0, 175.0], ["M9", 273.0, 179.0], ["M9", 273.0, 183.0],
-    ["M9", 323.0, 167.0], ["M9", 323.0, 171.0], ["M9", 323.0, 175.0], ["M9", 323.0, 179.0], ["M9", 323.0, 183.0],
-    ["M9", 373.0, 167.0], ["M9", 373.0, 171.0], ["M9", 373.0, 175.0], ["M9", 373.0, 179.0], ["M9", 373.0, 183.0],
-    ["M9", 423.0, 167.0], ["M9", 423.0, 171.0], ["M9", 423.0, 175.0], ["M9", 423.0, 179.0], ["M9", 423.0, 183.0],
-    ["M9", 473.0, 167.0], ["M9", 473.0, 171.0], ["M9", 473.0, 175.0], ["M9", 473.0, 179.0], ["M9", 473.0, 183.0],
-    ["M9", 523.0, 167.0], ["M9", 523.0, 171.0], ["M9", 523.0, 175.0], ["M9", 523.0, 179.0], ["M9", 523.0, 183.0],
-    ["M9", 573.0, 167.0], ["M9", 573.0, 171.0], ["M9", 573.0, 175.0], ["M9", 573.0, 179.0], ["M9", 573.0, 183.0],
-    ["M9", 23.0, 217.0], ["M9", 23.0, 221.0], ["M9", 23.0, 225.0], ["M9", 23.0, 229.0], ["M9", 23.0, 233.0],
-    ["M9", 73.0, 217.0], ["M9", 73.0, 221.0], ["M9", 73.0, 225.0], ["M9", 73.0, 229.0], ["M9", 73.0, 233.0],
-    ["M9", 123.0, 217.0], ["M9", 123.0, 221.0], ["M9", 123.0, 225.0], ["M9", 123.0, 229.0], ["M9", 123.0, 233.0],
-    ["M9", 173.0, 217.0], ["M9", 173.0, 221.0], ["M9", 173.0, 225.0], ["M9", 173.0, 229.0], ["M9", 173.0, 233.0],
-    ["M9", 223.0, 217.0], ["M9", 223.0, 221.0], ["M9", 223.0, 225.0], ["M9", 223.0, 229.0], ["M9", 223.0, 233.0],
-    ["M9", 273.0, 217.0], ["M9", 273.0, 221.0], ["M9", 273.0, 225.0], ["M9", 273.0, 229.0], ["M9", 273.0, 233.0],
-    ["M9", 323.0, 217.0], ["M9", 323.0, 221.0], ["M9", 323.0, 225.0], ["M9", 323.0, 229.0], ["M9", 323.0, 233.0],
-    ["M9", 373.0, 217.0], ["M9", 373.0, 221.0], ["M9", 373.0, 225.0], ["M9", 373.0, 229.0], ["M9", 373.0, 233.0],
-    ["M9", 423.0, 217.0], ["M9", 423.0, 221.0], ["M9", 423.0, 225.0], ["M9", 423.0, 229.0], ["M9", 423.0, 233.0],
-    ["M9", 473.0, 217.0], ["M9", 473.0, 221.0], ["M9", 473.0, 225.0], ["M9", 473.0, 229.0], ["M9", 473.0, 233.0],
-    ["M9", 523.0, 217.0], ["M9", 523.0, 221.0], ["M9", 523.0, 225.0], ["M9", 523.0, 229.0], ["M9", 523.0, 233.0],
-    ["M9", 573.0, 217.0], ["M9", 573.0, 221.0], ["M9", 573.0, 225.0], ["M9", 573.0, 229.0], ["M9", 573.0, 233.0],
-    ["M9", 23.0, 267.0], ["M9", 23.0, 271.0], ["M9", 23.0, 275.0], ["M9", 23.0, 279.0], ["M9", 23.0, 283.0],
-    ["M9", 73.0, 267.0], ["M9", 73.0, 271.0], ["M9", 73.0, 275.0], ["M9", 73.0, 279.0], ["M9", 73.0, 283.0],
-    ["M9", 123.0, 267.0], ["M9", 123.0, 271.0], ["M9", 123.0, 275.0], ["M9", 123.0, 279.0], ["M9", 123.0, 283.0],
-    ["M9", 173.0, 267.0], ["M9", 173.0, 271.0], ["M9", 173.0, 275.0], ["M9", 173.0, 279.0], ["M9", 173.0, 283.0],
-    ["M9", 223.0, 267.0], ["M9", 223.0, 271.0], ["M9", 223.0, 275.0], ["M9", 223.0, 279.0], ["M9", 223.0, 283.0],
-    ["M9", 273.0, 267.0], ["M9", 273.0, 271.0], ["M9", 273.0, 275.0], ["M9", 273.0, 279.0], ["M9", 273.0, 283.0],
-    ["M9", 323.0, 267.0], ["M9", 323.0, 271.0], ["M9", 323.0, 275.0], ["M9", 323.0, 279.0], ["M9", 323.0, 283.0],
-    ["M9", 373.0, 267.0], ["M9", 373.0, 271.0], ["M9", 373.0, 275.0], ["M9", 373.0, 279.0], ["M9", 373.0, 283.0],
-    ["M9", 423.0, 267.0], ["M9", 423.0, 271.0], ["M9", 423.0, 275.0], ["M9", 423.0, 279.0], ["M9", 423.0, 283.0],
-    ["M9", 473.0, 267.0], ["M9", 473.0, 271.0], ["M9", 473.0, 275.0], ["M9", 473.0, 279.0], ["M9", 473.0, 283.0],
-    ["M9", 523.0, 267.0], ["M9", 523.0, 271.0], ["M9", 523.0, 275.0], ["M9", 523.0, 279.0], ["M9", 523.0, 283.0],
-    ["M9", 573.0, 267.0], ["M9", 573.0, 271.0], ["M9", 573.0, 275.0], ["M9", 573.0, 279.0], ["M9", 573.0, 283.0],
+    ["M9", 25.00, 17.0], ["M9", 25.00, 21.0], ["M9", 25.00, 25.0], ["M9", 25.00, 29.0], ["M9", 25.00, 33.0],
+    ["M9", 75.00, 17.0], ["M9", 75.00, 21.0], ["M9", 75.00, 25.0], ["M9", 75.00, 29.0], ["M9", 75.00, 33.0],
+    ["M9", 125.00, 17.0], ["M9", 125.00, 21.0], ["M9", 125.00, 25.0], ["M9", 125.00, 29.0], ["M9", 125.00, 33.0],
+    ["M9", 175.00, 17.0], ["M9", 175.00, 21.0], ["M9", 175.00, 25.0], ["M9", 175.00, 29.0], ["M9", 175.00, 33.0],
+    ["M9", 225.00, 17.0], ["M9", 225.00, 21.0], ["M9", 225.00, 25.0], ["M9", 225.00, 29.0], ["M9", 225.00, 33.0],
+    ["M9", 275.00, 17.0], ["M9", 275.00, 21.0], ["M9", 275.00, 25.0], ["M9", 275.00, 29.0], ["M9", 275.00, 33.0],
+    ["M9", 325.00, 17.0], ["M9", 325.00, 21.0], ["M9", 325.00, 25.0], ["M9", 325.00, 29.0], ["M9", 325.00, 33.0],
+    ["M9", 375.00, 17.0], ["M9", 375.00, 21.0], ["M9", 375.00, 25.0], ["M9", 375.00, 29.0], ["M9", 375.00, 33.0],
+    ["M9", 425.00, 17.0], ["M9", 425.00, 21.0], ["M9", 425.00, 25.0], ["M9", 425.00, 29.0], ["M9", 425.00, 33.0],
+    ["M9", 475.00, 17.0], ["M9", 475.00, 21.0], ["M9", 475.00, 25.0], ["M9", 475.00, 29.0], ["M9", 475.00, 33.0],
+    ["M9", 525.00, 17.0], ["M9", 525.00, 21.0], ["M9", 525.00, 25.0], ["M9", 525.00, 29.0], ["M9", 525.00, 33.0],
+    ["M9", 575.00, 17.0], ["M9", 575.00, 21.0], ["M9", 575.00, 25.0], ["M9", 575.00, 29.0], ["M9", 575.00, 33.0],
+    ["M9", 25.00, 67.0], ["M9", 25.00, 71.0], ["M9", 25.00, 75.0], ["M9", 25.00, 79.0], ["M9", 25.00, 83.0],
+    ["M9", 75.00, 67.0], ["M9", 75.00, 71.0], ["M9", 75.00, 75.0], ["M9", 75.00, 79.0], ["M9", 75.00, 83.0],
+    ["M9", 125.00, 67.0], ["M9", 125.00, 71.0], ["M9", 125.00, 75.0], ["M9", 125.00, 79.0], ["M9", 125.00, 83.0],
+    ["M9", 175.00, 67.0], ["M9", 175.00, 71.0], ["M9", 175.00, 75.0], ["M9", 175.00, 79.0], ["M9", 175.00, 83.0],
+    ["M9", 225.00, 67.0], ["M9", 225.00, 71.0], ["M9", 225.00, 75.0], ["M9", 225.00, 79.0], ["M9", 225.00, 83.0],
+    ["M9", 275.00, 67.0], ["M9", 275.00, 71.0], ["M9", 275.00, 75.0], ["M9", 275.00, 79.0], ["M9", 275.00, 83.0],
+    ["M9", 325.00, 67.0], ["M9", 325.00, 71.0], ["M9", 325.00, 75.0], ["M9", 325.00, 79.0], ["M9", 325.00, 83.0],
+    ["M9", 375.00, 67.0], ["M9", 375.00, 71.0], ["M9", 375.00, 75.0], ["M9", 375.00, 79.0], ["M9", 375.00, 83.0],
+    ["M9", 425.00, 67.0], ["M9", 425.00, 71.0], ["M9", 425.00, 75.0], ["M9", 425.00, 79.0], ["M9", 425.00, 83.0],
+    ["M9", 475.00, 67.0], ["M9", 475.00, 71.0], ["M9", 475.00, 75.0], ["M9", 475.00, 79.0], ["M9", 475.00, 83.0],
+    ["M9", 525.00, 67.0], ["M9", 525.00, 71.0], ["M9", 525.00, 75.0], ["M9", 525.00, 79.0], ["M9", 525.00, 83.0],
+    ["M9", 575.00, 67.0], ["M9", 575.00, 71.0], ["M9", 575.00, 75.0], ["M9", 575.00, 79.0], ["M9", 575.00, 83.0],
+    ["M9", 25.00, 117.0], ["M9", 25.00, 121.0], ["M9", 25.00, 125.0], ["M9", 25.00, 129.0], ["M9", 25.00, 133.0],
+    ["M9", 75.00, 117.0], ["M9", 75.00, 121.0], ["M9", 75.00, 125.0], ["M9", 75.00, 129.0], ["M9", 75.00, 133.0],
+    ["M9", 125.00, 117.0], ["M9", 125.00, 121.0], ["M9", 125.00, 125.0], ["M9", 125.00, 129.0], ["M9", 125.00, 133.0],
+    ["M9", 175.00, 117.0], ["M9", 175.00, 121.0], ["M9", 175.00, 125.0], ["M9", 175.00, 129.0], ["M9", 175.00, 133.0],
+    ["M9", 225.00, 117.0], ["M9", 225.00, 121.0], ["M9", 225.00, 125.0], ["M9", 225.00, 129.0], ["M9", 225.00, 133.0],
+    ["M9", 275.00, 117.0], ["M9", 275.00, 121.0], ["M9", 275.00, 125.0], ["M9", 275.00, 129.0], ["M9", 275.00, 133.0],
+    ["M9", 325.00, 117.0], ["M9", 325.00, 121.0], ["M9", 325.00, 125.0], ["M9", 325.00, 129.0], ["M9", 325.00, 133.0],
+    ["M9", 375.00, 117.0], ["M9", 375.00, 121.0], ["M9", 375.00, 125.0], ["M9", 375.00, 129.0], ["M9", 375.00, 133.0],
+    ["M9", 425.00, 117.0], ["M9", 425.00, 121.0], ["M9", 425.00, 125.0], ["M9", 425.00, 129.0], ["M9", 425.00, 133.0],
+    ["M9", 475.00, 117.0], ["M9", 475.00, 121.0], ["M9", 475.00, 125.0], ["M9", 475.00, 129.0], ["M9", 475.00, 133.0],
+    ["M9", 525.00, 117.0], ["M9", 525.00, 121.0], ["M9", 525.00, 125.0], ["M9", 525.00, 129.0], ["M9", 525.00, 133.0],
+    ["M9", 575.00, 117.0], ["M9", 575.00, 121.0], ["M9", 575.00, 125.0], ["M9", 575.00, 129.0], ["M9", 575.00, 133.0],
+    ["M9", 25.00, 167.0], ["M9", 25.00, 171.0], ["M9", 25.00, 175.0], ["M9", 25.00, 179.0], ["M9", 25.00, 183.0],
+    ["M9", 75.00, 167.0], ["M9", 75.00, 171.0], ["M9", 75.00, 175.0], ["M9", 75.00, 179.0], ["M9", 75.00, 183.0],
+    ["M9", 125.00, 167.0], ["M9", 125.00, 171.0], ["M9", 125.00, 175.0], ["M9", 125.00, 179.0], ["M9", 125.00, 183.0],
+    ["M9", 175.00, 167.0], ["M9", 175.00, 171.0], ["M9", 175.00, 175.0], ["M9", 175.00, 179.0], ["M9", 175.00, 183.0],
+    ["M9", 225.00, 167.0], ["M9", 225.00, 171.0], ["M9", 225.00, 175.0], ["M9", 225.00, 179.0], ["M9", 225.00, 183.0],
+    ["M9", 275.00, 167.0], ["M9", 275.00, 171.0], ["M9", 275.00, 175.0], ["M9", 275.00, 179.0], ["M9", 275.00, 183.0],
+    ["M9", 325.00, 167.0], ["M9", 325.00, 171.0], ["M9", 325.00, 175.0], ["M9", 325.00, 179.0], ["M9", 325.00, 183.0],
+    ["M9", 375.00, 167.0], ["M9", 375.00, 171.0], ["M9", 375.00, 175.0], ["M9", 375.00, 179.0], ["M9", 375.00, 183.0],
+    ["M9", 425.00, 167.0], ["M9", 425.00, 171.0], ["M9", 425.00, 175.0], ["M9", 425.00, 179.0], ["M9", 425.00, 183.0],
+    ["M9", 475.00, 167.0], ["M9", 475.00, 171.0], ["M9", 475.00, 175.0], ["M9", 475.00, 179.0], ["M9", 475.00, 183.0],
+    ["M9", 525.00, 167.0], ["M9", 525.00, 171.0], ["M9", 525.00, 175.0], ["M9", 525.00, 179.0], ["M9", 525.00, 183.0],
+    ["M9", 575.00, 167.0], ["M9", 575.00, 171.0], ["M9", 575.00, 175.0], ["M9", 575.00, 179.0], ["M9", 575.00, 183.0],
+    ["M9", 25.00, 217.0], ["M9", 25.00, 221.0], ["M9", 25.00, 225.0], ["M9", 25.00, 229.0], ["M9", 25.00, 233.0],
+    ["M9", 75.00, 217.0], ["M9", 75.00, 221.0], ["M9", 75.00, 225.0], ["M9", 75.00, 229.0], ["M9", 75.00, 233.0],
+    ["M9", 125.00, 217.0], ["M9", 125.00, 221.0], ["M9", 125.00, 225.0], ["M9", 125.00, 229.0], ["M9", 125.00, 233.0],
+    ["M9", 175.00, 217.0], ["M9", 175.00, 221.0], ["M9", 175.00, 225.0], ["M9", 175.00, 229.0], ["M9", 175.00, 233.0],
+    ["M9", 225.00, 217.0], ["M9", 225.00, 221.0], ["M9", 225.00, 225.0], ["M9", 225.00, 229.0], ["M9", 225.00, 233.0],
+    ["M9", 275.00, 217.0], ["M9", 275.00, 221.0], ["M9", 275.00, 225.0], ["M9", 275.00, 229.0], ["M9", 275.00, 233.0],
+    ["M9", 325.00, 217.0], ["M9", 325.00, 221.0], ["M9", 325.00, 225.0], ["M9", 325.00, 229.0], ["M9", 325.00, 233.0],
+    ["M9", 375.00, 217.0], ["M9", 375.00, 221.0], ["M9", 375.00, 225.0], ["M9", 375.00, 229.0], ["M9", 375.00, 233.0],
+    ["M9", 425.00, 217.0], ["M9", 425.00, 221.0], ["M9", 425.00, 225.0], ["M9", 425.00, 229.0], ["M9", 425.00, 233.0],
+    ["M9", 475.00, 217.0], ["M9", 475.00, 221.0], ["M9", 475.00, 225.0], ["M9", 475.00, 229.0], ["M9", 475.00, 233.0],
+    ["M9", 525.00, 217.0], ["M9", 525.00, 221.0], ["M9", 525.00, 225.0], ["M9", 525.00, 229.0], ["M9", 525.00, 233.0],
+    ["M9", 575.00, 217.0], ["M9", 575.00, 221.0], ["M9", 575.00, 225.0], ["M9", 575.00, 229.0], ["M9", 575.00, 233.0],
+    ["M9", 25.00, 267.0], ["M9", 25.00, 271.0], ["M9", 25.00, 275.0], ["M9", 25.00, 279.0], ["M9", 25.00, 283.0],
+    ["M9", 75.00, 267.0], ["M9", 75.00, 271.0], ["M9", 75.00, 275.0], ["M9", 75.00, 279.0], ["M9", 75.00, 283.0],
+    ["M9", 125.00, 267.0], ["M9", 125.00, 271.0], ["M9", 125.00, 275.0], ["M9", 125.00, 279.0], ["M9", 125.00, 283.0],
+    ["M9", 175.00, 267.0], ["M9", 175.00, 271.0], ["M9", 175.00, 275.0], ["M9", 175.00, 279.0], ["M9", 175.00, 283.0],
+    ["M9", 225.00, 267.0], ["M9", 225.00, 271.0], ["M9", 225.00, 275.0], ["M9", 225.00, 279.0], ["M9", 225.00, 283.0],
+    ["M9", 275.00, 267.0], ["M9", 275.00, 271.0], ["M9", 275.00, 275.0], ["M9", 275.00, 279.0], ["M9", 275.00, 283.0],
+    ["M9", 325.00, 267.0], ["M9", 325.00, 271.0], ["M9", 325.00, 275.0], ["M9", 325.00, 279.0], ["M9", 325.00, 283.0],
+    ["M9", 375.00, 267.0], ["M9", 375.00, 271.0], ["M9", 375.00, 275.0], ["M9", 375.00, 279.0], ["M9", 375.00, 283.0],
+    ["M9", 425.00, 267.0], ["M9", 425.00, 271.0], ["M9", 425.00, 275.0], ["M9", 425.00, 279.0], ["M9", 425.00, 283.0],
+    ["M9", 475.00, 267.0], ["M9", 475.00, 271.0], ["M9", 475.00, 275.0], ["M9", 475.00, 279.0], ["M9", 475.00, 283.0],
+    ["M9", 525.00, 267.0], ["M9", 525.00, 271.0], ["M9", 525.00, 275.0], ["M9", 525.00, 279.0], ["M9", 525.00, 283.0],
+    ["M9", 575.00, 267.0], ["M9", 575.00, 271.0], ["M9", 575.00, 275.0], ["M9", 575.00, 279.0], ["M9", 575.00, 283.0],
 ]
 sources.VSS = [
-    ["M9", 52.0, 42.0], ["M9", 52.0, 46.0], ["M9", 52.0, 50.0], ["M9", 52.0, 54.0], ["M9", 52.0, 58.0],
-    ["M9", 102.0, 42.0], ["M9", 102.0, 46.0], ["M9", 102.0, 50.0], ["M9", 102.0, 54.0], ["M9", 102.0, 58.0],
-    ["M9", 152.0, 42.0], ["M9", 152.0, 46.0], ["M9", 152.0, 50.0], ["M9", 152.0, 54.0], ["M9", 152.0, 58.0],
-    ["M9", 202.0, 42.0], ["M9", 202.0, 46.0], ["M9", 202.0, 50.0], ["M9", 202.0, 54.0], ["M9", 202.0, 58.0],
-    ["M9", 252.0, 42.0], ["M9", 252.0, 46.0], ["M9", 252.0, 50.0], ["M9", 252.0, 54.0], ["M9", 252.0, 58.0],
-    ["M9", 302.0, 42.0], ["M9", 302.0, 46.0], ["M9", 302.0, 50.0], ["M9", 302.0, 54.0], ["M9", 302.0, 58.0],
-    ["M9", 352.0, 42.0], ["M9", 352.0, 46.0], ["M9", 352.0, 50.0], ["M9", 352.0, 54.0], ["M9", 352.0, 58.0],
-    ["M9", 402.0, 42.0], ["M9", 402.0, 46.0], ["M9", 402.0, 50.0], ["M9", 402.0, 54.0], ["M9", 402.0, 58.0],
-    ["M9", 452.0, 42.0], ["M9", 452.0, 46.0], ["M9", 452.0, 50.0], ["M9", 452.0, 54.0], ["M9", 452.0, 58.0],
-    ["M9", 502.0, 42.0], ["M9", 502.0, 46.0], ["M9", 502.0, 50.0], ["M9", 502.0, 54.0], ["M9", 502.0, 58.0],
-    ["M9", 552.0, 42.0], ["M9", 552.0, 46.0], ["M9", 552.0, 50.0], ["M9", 552.0, 54.0], ["M9", 552.0, 58.0],
-    ["M9", 52.0, 92.0], ["M9", 52.0, 96.0], ["M9", 52.0, 100.0], ["M9", 52.0, 104.0], ["M9", 52.0, 108.0],
-    ["M9", 102.0, 92.0], ["M9", 102.0, 96.0], ["M9", 102.0, 100.0], ["M9", 102.0, 104.0], ["M9", 102.0, 108.0],
-    ["M9", 152.0, 92.0], ["M9", 152.0, 96.0], ["M9", 152.0, 100.0], ["M9", 152.0, 104.0], ["M9", 152.0, 108.0],
-    ["M9", 202.0, 92.0], ["M9", 202.0, 96.0], ["M9", 202.0, 100.0], ["M9", 202.0, 104.0], ["M9", 202.0, 108.0],
-    ["M9", 252.0, 92.0], ["M9", 252.0, 96.0], ["M9", 252.0, 100.0], ["M9", 252.0, 104.0], ["M9", 252.0, 108.0],
-    ["M9", 302.0, 92.0], ["M9", 302.0, 96.0], ["M9", 302.0, 100.0], ["M9", 302.0, 104.0], ["M9", 302.0, 108.0],
-    ["M9", 352.0, 92.0], ["M9", 352.0, 96.0], ["M9", 352.0, 100.0], ["M9", 352.0, 104.0], ["M9", 352.0, 108.0],
-    ["M9", 402.0, 92.0], ["M9", 402.0, 96.0], ["M9", 402.0, 100.0], ["M9", 402.0, 104.0], ["M9", 402.0, 108.0],
-    ["M9", 452.0, 92.0], ["M9", 452.0, 96.0], ["M9", 452.0, 100.0], ["M9", 452.0, 104.0], ["M9", 452.0, 108.0],
-    ["M9", 502.0, 92.0], ["M9", 502.0, 96.0], ["M9", 502.0, 100.0], ["M9", 502.0, 104.0], ["M9", 502.0, 108.0],
-    ["M9", 552.0, 92.0], ["M9", 552.0, 96.0], ["M9", 552.0, 100.0], ["M9", 552.0, 104.0], ["M9", 552.0, 108.0],
-    ["M9", 52.0, 142.0], ["M9", 52.0, 146.0], ["M9", 52.0, 150.0], ["M9", 52.0, 154.0], ["M9", 52.0, 158.0],
-    ["M9", 102.0, 142.0], ["M9", 102.0, 146.0], ["M9", 102.0, 150.0], ["M9", 102.0, 154.0], ["M9", 102.0, 158.0],
-    ["M9", 152.0, 142.0], ["M9", 152.0, 146.0], ["M9", 152.0, 150.0], ["M9", 152.0, 154.0], ["M9", 152.0, 158.0],
-    ["M9", 202.0, 142.0], ["M9", 202.0, 146.0], ["M9", 202.0, 150.0], ["M9", 202.0, 154.0], ["M9", 202.0, 158.0],
-    ["M9", 252.0, 142.0], ["M9", 252.0, 146.0], ["M9", 252.0, 150.0], ["M9", 252.0, 154.0], ["M9", 252.0, 158.0],
-    ["M9", 302.0, 142.0], ["M9", 302.0, 146.0], ["M9", 302.0, 150.0], ["M9", 302.0, 154.0], ["M9", 302.0, 158.0],
-    ["M9", 352.0, 142.0], ["M9", 352.0, 146.0], ["M9", 352.0, 150.0], ["M9", 352.0, 154.0], ["M9", 352.0, 158.0],
-    ["M9", 402.0, 142.0], ["M9", 402.0, 146.0], ["M9", 402.0, 150.0], ["M9", 402.0, 154.0], ["M9", 402.0, 158.0],
-    ["M9", 452.0, 142.0], ["M9", 452.0, 146.0], ["M9", 452.0, 150.0], ["M9", 452.0, 154.0], ["M9", 452.0, 158.0],
-    ["M9", 502.0, 142.0], ["M9", 502.0, 146.0], ["M9", 502.0, 150.0], ["M9", 502.0, 154.0], ["M9", 502.0, 158.0],
-    ["M9", 552.0, 142.0], ["M9", 552.0, 146.0], ["M9", 552.0, 150.0], ["M9", 552.0, 154.0], ["M9", 552.0, 158.0],
-    ["M9", 52.0, 192.0], ["M9", 52.0, 196.0], ["M9", 52.0, 200.0], ["M9", 52.0, 204.0], ["M9", 52.0, 208.0],
-    ["M9", 102.0, 192.0], ["M9", 102.0, 196.0], ["M9", 102.0, 200.0], ["M9", 102.0, 204.0], ["M9", 102.0, 208.0],
-    ["M9", 152.0, 192.0], ["M9", 152.0, 196.0], ["M9", 152.0, 200.0], ["M9", 152.0, 204.0], ["M9", 152.0, 208.0],
-    ["M9", 202.0, 192.0], ["M9", 202.0, 196.0], ["M9", 202.0, 200.0], ["M9", 202.0, 204.0], ["M9", 202.0, 208.0],
-    ["M9", 252.0, 192.0], ["M9", 252.0, 196.0], ["M9", 252.0, 200.0], ["M9", 252.0, 204.0], ["M9", 252.0, 208.0],
-    ["M9", 302.0, 192.0], ["M9", 302.0, 196.0], ["M9", 302.0, 200.0], ["M9", 302.0, 204.0], ["M9", 302.0, 208.0],
-    ["M9", 352.0, 192.0], ["M9", 352.0, 196.0], ["M9", 352.0, 200.0], ["M9", 352.0, 204.0], ["M9", 352.0, 208.0],
-    ["M9", 402.0, 192.0], ["M9", 402.0, 196.0], ["M9", 402.0, 200.0], ["M9", 402.0, 204.0], ["M9", 402.0, 208.0],
-    ["M9", 452.0, 192.0], ["M9", 452.0, 196.0], ["M9", 452.0, 200.0], ["M9", 452.0, 204.0], ["M9", 452.0, 208.0],
-    ["M9", 502.0, 192.0], ["M9", 502.0, 196.0], ["M9", 502.0, 200.0], ["M9", 502.0, 204.0], ["M9", 502.0, 208.0],
-    ["M9", 552.0, 192.0], ["M9", 552.0, 196.0], ["M9", 552.0, 200.0], ["M9", 552.0, 204.0], ["M9", 552.0, 208.0],
-    ["M9", 52.0, 242.0], ["M9", 52.0, 246.0], ["M9", 52.0, 250.0], ["M9", 52.0, 254.0], ["M9", 52.0, 258.0],
-    ["M9", 102.0, 242.0], ["M9", 102.0, 246.0], ["M9", 102.0, 250.0], ["M9", 102.0, 254.0], ["M9", 102.0, 258.0],
-    ["M9", 152.0, 242.0], ["M9", 152.0, 246.0], ["M9", 152.0, 250.0], ["M9", 152.0, 254.0], ["M9", 152.0, 258.0],
-    ["M9", 202.0, 242.0], ["M9", 202.0, 246.0], ["M9", 202.0, 250.0], ["M9", 202.0, 254.0], ["M9", 202.0, 258.0],
-    ["M9", 252.0, 242.0], ["M9", 252.0, 246.0], ["M9", 252.0, 250.0], ["M9", 252.0, 254.0], ["M9", 252.0, 258.0],
-    ["M9", 302.0, 242.0], ["M9", 302.0, 246.0], ["M9", 302.0, 250.0], ["M9", 302.0, 254.0], ["M9", 302.0, 258.0],
-    ["M9", 352.0, 242.0], ["M9", 352.0, 246.0], ["M9", 352.0, 250.0], ["M9", 352.0, 254.0], ["M9", 352.0, 258.0],
-    ["M9", 402.0, 242.0], ["M9", 402.0, 246.0], ["M9", 402.0, 250.0], ["M9", 402.0, 254.0], ["M9", 402.0, 258.0],
-    ["M9", 452.0, 242.0], ["M9", 452.0, 246.0], ["M9", 452.0, 250.0], ["M9", 452.0, 254.0], ["M9", 452.0, 258.0],
-    ["M9", 502.0, 242.0], ["M9", 502.0, 246.0], ["M9", 502.0, 250.0], ["M9", 502.0, 254.0], ["M9", 502.0, 258.0],
-    ["M9", 552.0, 242.0], ["M9", 552.0, 246.0], ["M9", 552.0, 250.0], ["M9", 552.0, 254.0], ["M9", 552.0, 258.0],
+    ["M9", 43.75, 42.0], ["M9", 43.75, 46.0], ["M9", 43.75, 50.0], ["M9", 43.75, 54.0], ["M9", 43.75, 58.0], ["M9", 56.25, 42.0], ["M9", 56.25, 46.0], ["M9", 56.25, 50.0], ["M9", 56.25, 54.0], ["M9", 56.25, 58.0],
+    ["M9", 93.75, 42.0], ["M9", 93.75, 46.0], ["M9", 93.75, 50.0], ["M9", 93.75, 54.0], ["M9", 93.75, 58.0], ["M9", 106.25, 42.0], ["M9", 106.25, 46.0], ["M9", 106.25, 50.0], ["M9", 106.25, 54.0], ["M9", 106.25, 58.0],
+    ["M9", 143.75, 42.0], ["M9", 143.75, 46.0], ["M9", 143.75, 50.0], ["M9", 143.75, 54.0], ["M9", 143.75, 58.0], ["M9", 156.25, 42.0], ["M9", 156.25, 46.0], ["M9", 156.25, 50.0], ["M9", 156.25, 54.0], ["M9", 156.25, 58.0],
+    ["M9", 193.75, 42.0], ["M9", 193.75, 46.0], ["M9", 193.75, 50.0], ["M9", 193.75, 54.0], ["M9", 193.75, 58.0], ["M9", 206.25, 42.0], ["M9", 206.25, 46.0], ["M9", 206.25, 50.0], ["M9", 206.25, 54.0], ["M9", 206.25, 58.0],
+    ["M9", 243.75, 42.0], ["M9", 243.75, 46.0], ["M9", 243.75, 50.0], ["M9", 243.75, 54.0], ["M9", 243.75, 58.0], ["M9", 256.25, 42.0], ["M9", 256.25, 46.0], ["M9", 256.25, 50.0], ["M9", 256.25, 54.0], ["M9", 256.25, 58.0],
+    ["M9", 293.75, 42.0], ["M9", 293.75, 46.0], ["M9", 293.75, 50.0], ["M9", 293.75, 54.0], ["M9", 293.75, 58.0], ["M9", 306.25, 42.0], ["M9", 306.25, 46.0], ["M9", 306.25, 50.0], ["M9", 306.25, 54.0], ["M9", 306.25, 58.0],
+    ["M9", 343.75, 42.0], ["M9", 343.75, 46.0], ["M9", 343.75, 50.0], ["M9", 343.75, 54.0], ["M9", 343.75, 58.0], ["M9", 356.25, 42.0], ["M9", 356.25, 46.0], ["M9", 356.25, 50.0], ["M9", 356.25, 54.0], ["M9", 356.25, 58.0],
+    ["M9", 393.75, 42.0], ["M9", 393.75, 46.0], ["M9", 393.75, 50.0], ["M9", 393.75, 54.0], ["M9", 393.75, 58.0], ["M9", 406.25, 42.0], ["M9", 406.25, 46.0], ["M9", 406.25, 50.0], ["M9", 406.25, 54.0], ["M9", 406.25, 58.0],
+    ["M9", 443.75, 42.0], ["M9", 443.75, 46.0], ["M9", 443.75, 50.0], ["M9", 443.75, 54.0], ["M9", 443.75, 58.0], ["M9", 456.25, 42.0], ["M9", 456.25, 46.0], ["M9", 456.25, 50.0], ["M9", 456.25, 54.0], ["M9", 456.25, 58.0],
+    ["M9", 493.75, 42.0], ["M9", 493.75, 46.0], ["M9", 493.75, 50.0], ["M9", 493.75, 54.0], ["M9", 493.75, 58.0], ["M9", 506.25, 42.0], ["M9", 506.25, 46.0], ["M9", 506.25, 50.0], ["M9", 506.25, 54.0], ["M9", 506.25, 58.0],
+    ["M9", 543.75, 42.0], ["M9", 543.75, 46.0], ["M9", 543.75, 50.0], ["M9", 543.75, 54.0], ["M9", 543.75, 58.0], ["M9", 556.25, 42.0], ["M9", 556.25, 46.0], ["M9", 556.25, 50.0], ["M9", 556.25, 54.0], ["M9", 556.25, 58.0],
+    ["M9", 43.75, 92.0], ["M9", 43.75, 96.0], ["M9", 43.75, 100.0], ["M9", 43.75, 104.0], ["M9", 43.75, 108.0], ["M9", 56.25, 92.0], ["M9", 56.25, 96.0], ["M9", 56.25, 100.0], ["M9", 56.25, 104.0], ["M9", 56.25, 108.0],
+    ["M9", 93.75, 92.0], ["M9", 93.75, 96.0], ["M9", 93.75, 100.0], ["M9", 93.75, 104.0], ["M9", 93.75, 108.0], ["M9", 106.25, 92.0], ["M9", 106.25, 96.0], ["M9", 106.25, 100.0], ["M9", 106.25, 104.0], ["M9", 106.25, 108.0],
+    ["M9", 143.75, 92.0], ["M9", 143.75, 96.0], ["M9", 143.75, 100.0], ["M9", 143.75, 104.0], ["M9", 143.75, 108.0], ["M9", 156.25, 92.0], ["M9", 156.25, 96.0], ["M9", 156.25, 100.0], ["M9", 156.25, 104.0], ["M9", 156.25, 108.0],
+    ["M9", 193.75, 92.0], ["M9", 193.75, 96.0], ["M9", 193.75, 100.0], ["M9", 193.75, 104.0], ["M9", 193.75, 108.0], ["M9", 206.25, 92.0], ["M9", 206.25, 96.0], ["M9", 206.25, 100.0], ["M9", 206.25, 104.0], ["M9", 206.25, 108.0],
+    ["M9", 243.75, 92.0], ["M9", 243.75, 96.0], ["M9", 243.75, 100.0], ["M9", 243.75, 104.0], ["M9", 243.75, 108.0], ["M9", 256.25, 92.0], ["M9", 256.25, 96.0], ["M9", 256.25, 100.0], ["M9", 256.25, 104.0], ["M9", 256.25, 108.0],
+    ["M9", 293.75, 92.0], ["M9", 293.75, 96.0], ["M9", 293.75, 100.0], ["M9", 293.75, 104.0], ["M9", 293.75, 108.0], ["M9", 306.25, 92.0], ["M9", 306.25, 96.0], ["M9", 306.25, 100.0], ["M9", 306.25, 104.0], ["M9", 306.25, 108.0],
+    ["M9", 343.75, 92.0], ["M9", 343.75, 96.0], ["M9", 343.75, 100.0], ["M9", 343.75, 104.0], ["M9", 343.75, 108.0], ["M9", 356.25, 92.0], ["M9", 356.25, 96.0], ["M9", 356.25, 100.0], ["M9", 356.25, 104.0], ["M9", 356.25, 108.0],
+    ["M9", 393.75, 92.0], ["M9", 393.75, 96.0], ["M9", 393.75, 100.0], ["M9", 393.75, 104.0], ["M9", 393.75, 108.0], ["M9", 406.25, 92.0], ["M9", 406.25, 96.0], ["M9", 406.25, 100.0], ["M9", 406.25, 104.0], ["M9", 406.25, 108.0],
+    ["M9", 443.75, 92.0], ["M9", 443.75, 96.0], ["M9", 443.75, 100.0], ["M9", 443.75, 104.0], ["M9", 443.75, 108.0], ["M9", 456.25, 92.0], ["M9", 456.25, 96.0], ["M9", 456.25, 100.0], ["M9", 456.25, 104.0], ["M9", 456.25, 108.0],
+    ["M9", 493.75, 92.0], ["M9", 493.75, 96.0], ["M9", 493.75, 100.0], ["M9", 493.75, 104.0], ["M9", 493.75, 108.0], ["M9", 506.25, 92.0], ["M9", 506.25, 96.0], ["M9", 506.25, 100.0], ["M9", 506.25, 104.0], ["M9", 506.25, 108.0],
+    ["M9", 543.75, 92.0], ["M9", 543.75, 96.0], ["M9", 543.75, 100.0], ["M9", 543.75, 104.0], ["M9", 543.75, 108.0], ["M9", 556.25, 92.0], ["M9", 556.25, 96.0], ["M9", 556.25, 100.0], ["M9", 556.25, 104.0], ["M9", 556.25, 108.0],
+    ["M9", 43.75, 142.0], ["M9", 43.75, 146.0], ["M9", 43.75, 150.0], ["M9", 43.75, 154.0], ["M9", 43.75, 158.0], ["M9", 56.25, 142.0], ["M9", 56.25, 146.0], ["M9", 56.25, 150.0], ["M9", 56.25, 154.0], ["M9", 56.25, 158.0],
+    ["M9", 93.75, 142.0], ["M9", 93.75, 146.0], ["M9", 93.75, 150.0], ["M9", 93.75, 154.0], ["M9", 93.75, 158.0], ["M9", 106.25, 142.0], ["M9", 106.25, 146.0], ["M9", 106.25, 150.0], ["M9", 106.25, 154.0], ["M9", 106.25, 158.0],
+    ["M9", 143.75, 142.0], ["M9", 143.75, 146.0], ["M9", 143.75, 150.0], ["M9", 143.75, 154.0], ["M9", 143.75, 158.0], ["M9", 156.25, 142.0], ["M9", 156.25, 146.0], ["M9", 156.25, 150.0], ["M9", 156.25, 154.0], ["M9", 156.25, 158.0],
+    ["M9", 193.75, 142.0], ["M9", 193.75, 146.0], ["M9", 193.75, 150.0], ["M9", 193.75, 154.0], ["M9", 193.75, 158.0], ["M9", 206.25, 142.0], ["M9", 206.25, 146.0], ["M9", 206.25, 150.0], ["M9", 206.25, 154.0], ["M9", 206.25, 158.0],
+    ["M9", 243.75, 142.0], ["M9", 243.75, 146.0], ["M9", 243.75, 150.0], ["M9", 243.75, 154.0], ["M9", 243.75, 158.0], ["M9", 256.25, 142.0], ["M9", 256.25, 146.0], ["M9", 256.25, 150.0], ["M9", 256.25, 154.0], ["M9", 256.25, 158.0],
+    ["M9", 293.75, 142.0], ["M9", 293.75, 146.0], ["M9", 293.75, 150.0], ["M9", 293.75, 154.0], ["M9", 293.75, 158.0], ["M9", 306.25, 142.0], ["M9", 306.25, 146.0], ["M9", 306.25, 150.0], ["M9", 306.25, 154.0], ["M9", 306.25, 158.0],
+    ["M9", 343.75, 142.0], ["M9", 343.75, 146.0], ["M9", 343.75, 150.0], ["M9", 343.75, 154.0], ["M9", 343.75, 158.0], ["M9", 356.25, 142.0], ["M9", 356.25, 146.0], ["M9", 356.25, 150.0], ["M9", 356.25, 154.0], ["M9", 356.25, 158.0],
+    ["M9", 393.75, 142.0], ["M9", 393.75, 146.0], ["M9", 393.75, 150.0], ["M9", 393.75, 154.0], ["M9", 393.75, 158.0], ["M9", 406.25, 142.0], ["M9", 406.25, 146.0], ["M9", 406.25, 150.0], ["M9", 406.25, 154.0], ["M9", 406.25, 158.0],
+    ["M9", 443.75, 142.0], ["M9", 443.75, 146.0], ["M9", 443.75, 150.0], ["M9", 443.75, 154.0], ["M9", 443.75, 158.0], ["M9", 456.25, 142.0], ["M9", 456.25, 146.0], ["M9", 456.25, 150.0], ["M9", 456.25, 154.0], ["M9", 456.25, 158.0],
+    ["M9", 493.75, 142.0], ["M9", 493.75, 146.0], ["M9", 493.75, 150.0], ["M9", 493.75, 154.0], ["M9", 493.75, 158.0], ["M9", 506.25, 142.0], ["M9", 506.25, 146.0], ["M9", 506.25, 150.0], ["M9", 506.25, 154.0], ["M9", 506.25, 158.0],
+    ["M9", 543.75, 142.0], ["M9", 543.75, 146.0], ["M9", 543.75, 150.0], ["M9", 543.75, 154.0], ["M9", 543.75, 158.0], ["M9", 556.25, 142.0], ["M9", 556.25, 146.0], ["M9", 556.25, 150.0], ["M9", 556.25, 154.0], ["M9", 556.25, 158.0],
+    ["M9", 43.75, 192.0], ["M9", 43.75, 196.0], ["M9", 43.75, 200.0], ["M9", 43.75, 204.0], ["M9", 43.75, 208.0], ["M9", 56.25, 192.0], ["M9", 56.25, 196.0], ["M9", 56.25, 200.0], ["M9", 56.25, 204.0], ["M9", 56.25, 208.0],
+    ["M9", 93.75, 192.0], ["M9", 93.75, 196.0], ["M9", 93.75, 200.0], ["M9", 93.75, 204.0], ["M9", 93.75, 208.0], ["M9", 106.25, 192.0], ["M9", 106.25, 196.0], ["M9", 106.25, 200.0], ["M9", 106.25, 204.0], ["M9", 106.25, 208.0],
+    ["M9", 143.75, 192.0], ["M9", 143.75, 196.0], ["M9", 143.75, 200.0], ["M9", 143.75, 204.0], ["M9", 143.75, 208.0], ["M9", 156.25, 192.0], ["M9", 156.25, 196.0], ["M9", 156.25, 200.0], ["M9", 156.25, 204.0], ["M9", 156.25, 208.0],
+    ["M9", 193.75, 192.0], ["M9", 193.75, 196.0], ["M9", 193.75, 200.0], ["M9", 193.75, 204.0], ["M9", 193.75, 208.0], ["M9", 206.25, 192.0], ["M9", 206.25, 196.0], ["M9", 206.25, 200.0], ["M9", 206.25, 204.0], ["M9", 206.25, 208.0],
+    ["M9", 243.75, 192.0], ["M9", 243.75, 196.0], ["M9", 243.75, 200.0], ["M9", 243.75, 204.0], ["M9", 243.75, 208.0], ["M9", 256.25, 192.0], ["M9", 256.25, 196.0], ["M9", 256.25, 200.0], ["M9", 256.25, 204.0], ["M9", 256.25, 208.0],
+    ["M9", 293.75, 192.0], ["M9", 293.75, 196.0], ["M9", 293.75, 200.0], ["M9", 293.75, 204.0], ["M9", 293.75, 208.0], ["M9", 306.25, 192.0], ["M9", 306.25, 196.0], ["M9", 306.25, 200.0], ["M9", 306.25, 204.0], ["M9", 306.25, 208.0],
+    ["M9", 343.75, 192.0], ["M9", 343.75, 196.0], ["M9", 343.75, 200.0], ["M9", 343.75, 204.0], ["M9", 343.75, 208.0], ["M9", 356.25, 192.0], ["M9", 356.25, 196.0], ["M9", 356.25, 200.0], ["M9", 356.25, 204.0], ["M9", 356.25, 208.0],
+    ["M9", 393.75, 192.0], ["M9", 393.75, 196.0], ["M9", 393.75, 200.0], ["M9", 393.75, 204.0], ["M9", 393.75, 208.0], ["M9", 406.25, 192.0], ["M9", 406.25, 196.0], ["M9", 406.25, 200.0], ["M9", 406.25, 204.0], ["M9", 406.25, 208.0],
+    ["M9", 443.75, 192.0], ["M9", 443.75, 196.0], ["M9", 443.75, 200.0], ["M9", 443.75, 204.0], ["M9", 443.75, 208.0], ["M9", 456.25, 192.0], ["M9", 456.25, 196.0], ["M9", 456.25, 200.0], ["M9", 456.25, 204.0], ["M9", 456.25, 208.0],
+    ["M9", 493.75, 192.0], ["M9", 493.75, 196.0], ["M9", 493.75, 200.0], ["M9", 493.75, 204.0], ["M9", 493.75, 208.0], ["M9", 506.25, 192.0], ["M9", 506.25, 196.0], ["M9", 506.25, 200.0], ["M9", 506.25, 204.0], ["M9", 506.25, 208.0],
+    ["M9", 543.75, 192.0], ["M9", 543.75, 196.0], ["M9", 543.75, 200.0], ["M9", 543.75, 204.0], ["M9", 543.75, 208.0], ["M9", 556.25, 192.0], ["M9", 556.25, 196.0], ["M9", 556.25, 200.0], ["M9", 556.25, 204.0], ["M9", 556.25, 208.0],
+    ["M9", 43.75, 242.0], ["M9", 43.75, 246.0], ["M9", 43.75, 250.0], ["M9", 43.75, 254.0], ["M9", 43.75, 258.0], ["M9", 56.25, 242.0], ["M9", 56.25, 246.0], ["M9", 56.25, 250.0], ["M9", 56.25, 254.0], ["M9", 56.25, 258.0],
+    ["M9", 93.75, 242.0], ["M9", 93.75, 246.0], ["M9", 93.75, 250.0], ["M9", 93.75, 254.0], ["M9", 93.75, 258.0], ["M9", 106.25, 242.0], ["M9", 106.25, 246.0], ["M9", 106.25, 250.0], ["M9", 106.25, 254.0], ["M9", 106.25, 258.0],
+    ["M9", 143.75, 242.0], ["M9", 143.75, 246.0], ["M9", 143.75, 250.0], ["M9", 143.75, 254.0], ["M9", 143.75, 258.0], ["M9", 156.25, 242.0], ["M9", 156.25, 246.0], ["M9", 156.25, 250.0], ["M9", 156.25, 254.0], ["M9", 156.25, 258.0],
+    ["M9", 193.75, 242.0], ["M9", 193.75, 246.0], ["M9", 193.75, 250.0], ["M9", 193.75, 254.0], ["M9", 193.75, 258.0], ["M9", 206.25, 242.0], ["M9", 206.25, 246.0], ["M9", 206.25, 250.0], ["M9", 206.25, 254.0], ["M9", 206.25, 258.0],
+    ["M9", 243.75, 242.0], ["M9", 243.75, 246.0], ["M9", 243.75, 250.0], ["M9", 243.75, 254.0], ["M9", 243.75, 258.0], ["M9", 256.25, 242.0], ["M9", 256.25, 246.0], ["M9", 256.25, 250.0], ["M9", 256.25, 254.0], ["M9", 256.25, 258.0],
+    ["M9", 293.75, 242.0], ["M9", 293.75, 246.0], ["M9", 293.75, 250.0], ["M9", 293.75, 254.0], ["M9", 293.75, 258.0], ["M9", 306.25, 242.0], ["M9", 306.25, 246.0], ["M9", 306.25, 250.0], ["M9", 306.25, 254.0], ["M9", 306.25, 258.0],
+    ["M9", 343.75, 242.0], ["M9", 343.75, 246.0], ["M9", 343.75, 250.0], ["M9", 343.75, 254.0], ["M9", 343.75, 258.0], ["M9", 356.25, 242.0], ["M9", 356.25, 246.0], ["M9", 356.25, 250.0], ["M9", 356.25, 254.0], ["M9", 356.25, 258.0],
+    ["M9", 393.75, 242.0], ["M9", 393.75, 246.0], ["M9", 393.75, 250.0], ["M9", 393.75, 254.0], ["M9", 393.75, 258.0], ["M9", 406.25, 242.0], ["M9", 406.25, 246.0], ["M9", 406.25, 250.0], ["M9", 406.25, 254.0], ["M9", 406.25, 258.0],
+    ["M9", 443.75, 242.0], ["M9", 443.75, 246.0], ["M9", 443.75, 250.0], ["M9", 443.75, 254.0], ["M9", 443.75, 258.0], ["M9", 456.25, 242.0], ["M9", 456.25, 246.0], ["M9", 456.25, 250.0], ["M9", 456.25, 254.0], ["M9", 456.25, 258.0],
+    ["M9", 493.75, 242.0], ["M9", 493.75, 246.0], ["M9", 493.75, 250.0], ["M9", 493.75, 254.0], ["M9", 493.75, 258.0], ["M9", 506.25, 242.0], ["M9", 506.25, 246.0], ["M9", 506.25, 250.0], ["M9", 506.25, 254.0], ["M9", 506.25, 258.0],
+    ["M9", 543.75, 242.0], ["M9", 543.75, 246.0], ["M9", 543.75, 250.0], ["M9", 543.75, 254.0], ["M9", 543.75, 258.0], ["M9", 556.25, 242.0], ["M9", 556.25, 246.0], ["M9", 556.25, 250.0], ["M9", 556.25, 254.0], ["M9", 556.25, 258.0],
 ]

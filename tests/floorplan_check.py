@@ -81,11 +81,13 @@ def is_physical_only(master):
 
 def engine_utilization(path):
     if not os.path.isfile(path):
-        fail_to_read(f"no engine database {path}")
+        record("engine utilization", False, f"no engine database {path}")
+        return
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     if db.getChip() is None or db.getChip().getBlock() is None:
-        fail_to_read(f"{path} holds no block")
+        record("engine utilization", False, f"{path} holds no block")
+        return
     block = db.getChip().getBlock()
     core = block.getCoreArea()
     core_area = core.dx() * core.dy()
@@ -238,7 +240,7 @@ def check_pins(block):
     figure = f"{count} signal ports"
     if wrong:
         figure += "; " + ", ".join(wrong[:6]) + (f" and {len(wrong) - 6} more" if len(wrong) > 6 else "")
-    record("pin sides", not wrong, figure)
+    record("pin sides", count > 0 and not wrong, figure)
 
 
 def check_layers(block, engines):

@@ -68,7 +68,9 @@ $(CLUSTER_BUILD)/2_4_pdn.odb: $(CLUSTER_BUILD)/hash/pdn
 $(CLUSTER_BUILD)/3_place.odb: $(CLUSTER_BUILD)/hash/place
 	$(call cluster_openroad,3_place,place)
 
-# The hash files order the stages, and each stage also needs the database before it
+# The hash files order the stages, and each stage also needs the database before it. The engine
+# flow writes its views first.
+$(CLUSTER_BUILD)/hash/synth: $(ENGINE_LEF)
 $(CLUSTER_BUILD)/hash/floorplan: $(CLUSTER_BUILD)/1_synth.v
 $(CLUSTER_BUILD)/hash/engines: $(CLUSTER_BUILD)/2_1_floorplan.odb
 $(CLUSTER_BUILD)/hash/pins: $(CLUSTER_BUILD)/2_2_engines.odb
@@ -80,7 +82,7 @@ cluster-synth: $(CLUSTER_BUILD)/1_synth.v
 cluster-floorplan: $(CLUSTER_BUILD)/2_4_pdn.odb
 cluster-place: $(CLUSTER_BUILD)/3_place.odb
 
-# Global routing of the placed database takes about 12 minutes, so it stays out of the stages
+# Global routing of the placed database takes 15 to 30 minutes, so it stays out of the stages
 cluster-congestion: $(CLUSTER_BUILD)/3_place.odb
 	$(call cluster_openroad,3_place_congestion,congestion)
 

@@ -6,8 +6,8 @@ lassign [engine_size] engine_width engine_height
 lassign [spine_bounds] south_top north_y
 set south_y [expr {$south_top - $engine_height}]
 
-# Engines 0 to 3 run west to east in the north row, 4 to 7 in the south row, so that each
-# column holds a pair that shares one clock tap and one mid-spine dispatch stage.
+# Engines 0 to 3 run west to east in the north row and 4 to 7 in the south row. Each column
+# holds the pair of engines that one clock tap drives.
 foreach inst [engines] index {0 1 2 3 4 5 6 7} {
     set column [expr {$index % 4}]
     set x [expr {$strip_width + $column * ($engine_width + $channel_width)}]

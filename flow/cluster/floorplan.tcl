@@ -9,8 +9,8 @@ read_verilog $build/1_synth.v
 link_design rxe_cluster
 read_constraints
 
-# Two rows of four engines face the spine, with channels between columns and strips at the ends
-# The core is rounded down to whole sites and rows, which takes the east strip and the spine
+# Two rows of four engines face the spine, with channels between the columns and strips at the
+# ends. The core is rounded down to whole sites and rows, which leaves the east strip and the spine
 # a little under 12 um. One row of margin above and below keeps the outer cell rails inside the die.
 lassign [engine_size] engine_width engine_height
 foreach lib [[ord::get_db] getLibs] {

@@ -12,10 +12,13 @@ global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -p
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100 -skip_pin_swap
+repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
 optimize_mirroring
+
+# Buffers from repair join the supply nets by the grid's connection rules
+global_connect
 
 estimate_parasitics -placement
 report_design_area

@@ -29,10 +29,12 @@ proc set_parasitics {} {
 }
 
 # One netlist serves every mode, so the flow leaves scan_en and test_mode free and repair also
-# buffers their trees. Sign-off holds them at each mode's values.
+# buffers their trees. Sign-off holds them at each mode's values. The engines' views give their
+# pins no transition limit, so the flow holds them to the kit's 320 ps like every other pin.
 proc read_constraints {} {
     read_sdc $::env(CLUSTER_SDC)
     unset_case_analysis [get_ports {scan_en test_mode}]
+    set_max_transition 320 [current_design]
 }
 
 proc open_stage {name} {
