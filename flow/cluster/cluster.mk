@@ -88,3 +88,12 @@ cluster-congestion: $(CLUSTER_BUILD)/3_place.odb
 
 cluster-check-floorplan: $(CLUSTER_BUILD)/3_place.odb
 	$(CLUSTER_ENV) python3 tests/floorplan_check.py --odb $(CLUSTER_BUILD)/3_place.odb
+
+# Picture of the placed cluster
+.PHONY: cluster-picture
+cluster-picture: $(CLUSTER_BUILD)/reports/3_place.png
+$(CLUSTER_BUILD)/reports/3_place.png: $(CLUSTER_BUILD)/3_place.odb $(CLUSTER_FLOW)/picture.py
+	@mkdir -p $(@D)
+	echo 'read_db $(CLUSTER_BUILD)/3_place.odb; write_def $(CLUSTER_BUILD)/3_place.def' > $(CLUSTER_BUILD)/write_def.tcl
+	openroad -no_init -exit $(CLUSTER_BUILD)/write_def.tcl > $(CLUSTER_BUILD)/logs/write_def.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -z -rd def=$(CLUSTER_BUILD)/3_place.def -rd engine_lef=$(ENGINE_LEF) -rd png=$@ -r $(CLUSTER_FLOW)/picture.py

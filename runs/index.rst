@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is one run of a flow stage. Figures are at the slow corner for setup and the fast corner for hold, with ideal
+clocks before the clock tree. A dash means the stage did not reach that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 32 tail states, first netlist
+     - engine
+     - placement
+     - +260 (false, scan flops unconnected)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 20,623 cells
+     - `Engine placement <engine_placement.rst>`_
+   * - 40 tail states, 130 x 136 um
+     - engine
+     - placement
+     - +110.3
+     - 0
+     - +8.9
+     - 0
+     - \-
+     - 25,162 cells, 49.3%
+     - `Engine placement <engine_placement.rst>`_
+   * - 40 tail states, 132 x 137.7 um
+     - engine
+     - placement
+     - +68.2
+     - 0
+     - +8.9
+     - 0
+     - \-
+     - 25,120 cells, 47.8%
+     - `Engine placement <engine_placement.rst>`_
+   * - 588 x 288 um die
+     - cluster
+     - placement
+     - +138.7
+     - 0
+     - -6.7
+     - 0
+     - \-
+     - 14,702 top cells, 169,224 um2 die
+     - `Cluster placement <cluster_placement.rst>`_
+
+Other records: `Engine size against the tail state count <engine_tail_states.rst>`_ and
+`Testbench, mutants and coverage <bench.rst>`_.
