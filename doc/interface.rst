@@ -5,7 +5,7 @@ Linhares-RXE is a cluster of eight regular-expression engines. Packets arrive on
 scans the bytes of one flow at a time, and matches leave as 64-bit events on a valid/ready stream. Software programs the
 engines and reads statistics over APB. This document gives what is seen at the cluster's ports and registers, and the
 engine's own ports, fully enough to verify the design from them. Sizes that depend on the tail state count are given
-for ``TAIL_STATES`` (package ``rxe_pkg``), which is 32 in this release and may be set from 24 to 48.
+for ``TAIL_STATES`` (package ``rxe_pkg``), which is 40 in this release and may be set from 24 to 48.
 
 Cluster ports
 -------------

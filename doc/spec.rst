@@ -33,11 +33,12 @@ Linhares-RXE interface. This document describes the design behind it and the pla
    * - Modes
      - ``func``, ``capture``, ``shift``
    * - Size parameter
-     - ``TAIL_STATES`` in package ``rxe_pkg``, 32 in this release, accepted from 24 to 48
+     - ``TAIL_STATES`` in package ``rxe_pkg``, 40 in this release, accepted from 24 to 48
    * - Sign-off configurations
      - ``signoff/rxe_engine.toml`` and ``signoff/rxe_cluster.toml``, variants ``base``, ``eco1`` and ``eco2``
    * - Planned size
-     - 26,000 cells per engine, 12,000 at the top, about 220,000 in all, with 48 SRAM macros
+     - 26,000 cells per engine, 12,000 at the top, about 220,000 in all, with 48 SRAM macros (26,020 and 13,275 at
+       the first synthesis)
 
 ``TAIL_STATES`` is a package constant rather than a module parameter because the hardened engine is instantiated with
 no parameter override. It moves the engine's size more than anything else. The cell counts above and the outlines
@@ -706,17 +707,18 @@ Engine outline
      - 1,556 um2
    * - Macros in one engine
      - 4,716 um2
-   * - Standard cells, about 26,000 (planned)
-     - about 3,500 um2
-   * - Needed at 46% utilization, (4,716 + 3,500) / 0.46
-     - about 17,860 um2
-   * - Outline 130 x 136 um
-     - 17,680 um2, 46.5%
+   * - Standard cells, 26,020 at the first synthesis with 40 tail states
+     - 3,378 um2
+   * - Core needed at 46% utilization, (4,716 + 3,378) / 0.46
+     - 17,596 um2
+   * - Outline 132 x 137.7 um, core 129.82 x 135.54 um inside a margin of four rows
+     - 17,595 um2 of core, 46.0%
 
-The outline is 130 um wide and 136 um tall. The height takes the head group's two stacked macros (84 um) and the FIFO
+The plan started from about 26,000 cells in 3,500 um2 and an outline of 130 x 136 um. The first synthesis set it again
+to 132 um wide and 137.7 um tall. The height takes the head group's two stacked macros (84 um) and the FIFO
 rows along the pin edge. The width takes, from west to east, the class macro, the head group, the tail array, the
 escape zone and the context macro (97 um of macros and zone), and it gives the 304 engine pins a pitch of about
-0.43 um. Both figures are set again from the first synthesis, and the outline is fixed at RTL freeze.
+0.43 um. The outline is fixed at RTL freeze.
 
 Inside the engine
 ~~~~~~~~~~~~~~~~~
@@ -768,17 +770,17 @@ stage. No channel or strip is wider than 12 um.
 
    * - Dimension
      - Derivation
-   * - Width, 580 um
-     - 12 (west strip) + 4 x 130 (engines) + 3 x 12 (channels) + 12 (east strip)
-   * - Height, 284 um
-     - 136 (north row) + 12 (spine) + 136 (south row)
+   * - Width, 587.95 um
+     - 12 (west strip) + 4 x 132 (engines) + 3 x 12 (channels) + 12 (east strip), rounded down to whole sites
+   * - Height, 287.82 um
+     - 137.7 (north row) + 12 (spine) + 137.7 (south row), rounded down to whole rows, and one row above and below
    * - Aspect ratio, 2.04 to 1
-     - 580 / 284
+     - 587.95 / 287.82
    * - Area for the top's cells
-     - 580 x 284 - 8 x 17,680 = 23,280 um2
+     - 587.95 x 287.82 - 8 x 132 x 137.7 = 23,813 um2
 
-The top's 12,000 planned cells take about 1,600 um2, mostly in the spine (6,960 um2). The west strip holds the skid
-buffer, the first dispatch stage, the APB bridge, the reset synchronizers and the ``pclk`` tree. The east strip holds
+The top's 14,702 placed cells take 2,027 um2, most of them in the spine (1,555 um2 of its 7,000). The west strip holds
+the skid buffer, the first dispatch stage, the APB bridge, the reset synchronizers and the ``pclk`` tree. The east strip holds
 the arbiter, the ``m_evt`` registers and the statistics.
 
 Cluster pins
