@@ -476,13 +476,13 @@ next packet of the flow must go on comparing from position 2, not from 0.
    :widths: 52 24 24
 
    * - Field
-     - Bits at 32 states
+     - Bits at 40 states
      - Bits at 48 states
    * - Head state
      - 8
      - 8
    * - Candidate vector
-     - 32
+     - 40
      - 48
    * - Counters, four of 8 bits
      - 32
@@ -500,7 +500,7 @@ next packet of the flow must go on comparing from position 2, not from 0.
      - 2
      - 2
    * - Total
-     - 218
+     - 226
      - 234
 
 At 234 bits the largest accepted size still fits the 256-bit word. Unused bits are written as 0.
