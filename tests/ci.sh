@@ -1,44 +1,61 @@
 #!/usr/bin/env bash
-# Checks of every landing. Each step counts as passed or failed, and the last line gives the totals.
+# Checks of every landing. The testbench checks and the flows run side by side, each step counts as passed or
+# failed, and the last line gives the totals.
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+logs=build/ci
+mkdir -p "$logs"
 
+# Runs one step, keeps its output in its own log and leaves its result in a file
 step() {
     local name=$1
     shift
     local start=$SECONDS
-    echo "=== $name"
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: passed in $((SECONDS - start)) s"
+    if "$@" > "$logs/$name.log" 2>&1; then
+        echo "passed $((SECONDS - start))" > "$logs/$name.result"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== $name: FAILED in $((SECONDS - start)) s"
+        echo "FAILED $((SECONDS - start))" > "$logs/$name.result"
     fi
 }
+
+rm -f "$logs"/*.result
 
 # Model and generated cases
 step cases python3 model/gen_cases.py --check
 step pytest python3 -m pytest -q model tests
 
-# Testbench and mutants, at both levels
-step bench-cluster signoff run signoff/rxe_cluster.toml --only lock,design,bench,mutants --out build/signoff/ci/rxe_cluster
-step bench-engine signoff run signoff/rxe_engine.toml --only lock,design,bench,mutants --out build/signoff/ci/rxe_engine
+# Testbench and mutants at both levels, beside the flows
+(
+    step bench-cluster signoff run signoff/rxe_cluster.toml -j 6 --only lock,design,bench,mutants --out build/signoff/ci/rxe_cluster
+    step bench-engine signoff run signoff/rxe_engine.toml -j 6 --only lock,design,bench,mutants --out build/signoff/ci/rxe_engine
+) &
+bench_jobs=$!
 
 # Flow through placement, then constraints, taps and floorplan targets
 step engine-place make --no-print-directory engine-place engine-views
-step early-engine signoff run signoff/rxe_engine.toml --early build/rxe_engine/placed.odb --out build/signoff/early/rxe_engine
+step early-engine signoff run signoff/rxe_engine.toml -j 8 --early build/rxe_engine/placed.odb --out build/signoff/early/rxe_engine
 step cluster-place make --no-print-directory cluster-place
-step early-cluster signoff run signoff/rxe_cluster.toml --early build/rxe_cluster/3_place.odb --out build/signoff/early/rxe_cluster
+step early-cluster signoff run signoff/rxe_cluster.toml -j 8 --early build/rxe_cluster/3_place.odb --out build/signoff/early/rxe_cluster
 step floorplan python3 tests/floorplan_check.py
 
-if [ "$failed" -gt 0 ]; then
-    echo "failed steps: ${failures[*]}"
-fi
+wait "$bench_jobs"
+
+passed=0
+failed=0
+for name in cases pytest bench-cluster bench-engine engine-place early-engine cluster-place early-cluster floorplan; do
+    echo "=== $name"
+    if [ -f "$logs/$name.log" ]; then
+        tail -n 25 "$logs/$name.log"
+    fi
+    read -r verdict seconds < "$logs/$name.result" || { verdict=FAILED; seconds=0; }
+    echo "=== $name: $verdict in $seconds s"
+    if [ "$verdict" = passed ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+done
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
