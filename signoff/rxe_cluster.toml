@@ -3,10 +3,12 @@ design = "design.json"
 
 [vars]
 variant = "base"
+# The landing checks judge the placed database with -D layout=3_place
+layout = "final"
 
 [files]
 synth = "build/rxe_cluster/1_synth.v"
-odb = "build/rxe_cluster/final.odb"
+odb = "build/rxe_cluster/$layout.odb"
 gds = "build/rxe_cluster/final.gds"
 
 # Ports that the specification gives no budget: scan chains, clocks, resets and test controls

@@ -8,10 +8,12 @@ mode = "func"
 
 [vars]
 variant = "base"
+# The landing checks judge the placed database with -D layout=placed
+layout = "final"
 
 [files]
 synth = "build/rxe_engine/synth.v"
-odb = "build/rxe_engine/final.odb"
+odb = "build/rxe_engine/$layout.odb"
 gds = "build/rxe_engine/final.gds"
 
 # SRAMs, with the project's own models

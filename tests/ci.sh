@@ -35,15 +35,18 @@ bench_jobs=$!
 # Flow through placement, then constraints, taps and floorplan targets
 step engine-place make --no-print-directory engine-place engine-views
 step early-engine signoff run signoff/rxe_engine.toml -j 8 --early build/rxe_engine/placed.odb --out build/signoff/early/rxe_engine
+step placed-engine signoff run signoff/rxe_engine.toml -j 8 -D layout=placed --only placement,macros,grid --out build/signoff/placed/rxe_engine
 step cluster-place make --no-print-directory cluster-place
 step early-cluster signoff run signoff/rxe_cluster.toml -j 8 --early build/rxe_cluster/3_place.odb --out build/signoff/early/rxe_cluster
+step placed-cluster signoff run signoff/rxe_cluster.toml -j 8 -D layout=3_place --only placement,macros,grid --out build/signoff/placed/rxe_cluster
 step floorplan python3 tests/floorplan_check.py
 
 wait "$bench_jobs"
 
 passed=0
 failed=0
-for name in cases pytest bench-cluster bench-engine engine-place early-engine cluster-place early-cluster floorplan; do
+for name in cases pytest bench-cluster bench-engine engine-place early-engine placed-engine cluster-place early-cluster \
+        placed-cluster floorplan; do
     echo "=== $name"
     if [ -f "$logs/$name.log" ]; then
         tail -n 25 "$logs/$name.log"

@@ -87,6 +87,9 @@ repair_timing -setup -setup_margin 0 -max_utilization 70
 detailed_placement
 check_placement -verbose
 
+# Scan flops, port buffers and repair cells came after the power grid, so their supply pins are tied here
+global_connect
+
 # Every register clocked and every endpoint constrained, or the stage fails before it saves the database
 set reports $build/reports
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks \
