@@ -72,5 +72,17 @@ M2 to M5 showed no overflow (M2 27.4%, M3 34.0%, M4 14.9%, M5 8.3%).
 
 .. image:: images/engine_placed.png
 
+Supply pins
+-----------
+
+``signoff run -D layout=placed --only placement,macros,grid`` on the placed database failed its grid check::
+
+    fail pins: 12802 supply pins are on no net of their kind (global_connect ties cells that were added late):
+    input2225/VDD, input2225/VSS, reset_n$_DFF_P_/VDD, ...
+
+The scan flops, port buffers and repair cells all came after the power grid stage had tied the supplies. Placement now
+runs ``global_connect`` before it saves the database, and the same check passes (placement 4 of 4, grid 7 of 7, macros
+15 of 15) with the same slack. The landing checks now run it on both placed databases.
+
 Not run: clock tree, routing and any sign-off beyond ``--early``. The timing views for the top come from this placed
 database with ideal clocks.
