@@ -58,5 +58,5 @@ clocks before the clock tree. A dash means the stage did not reach that figure.
      - 14,702 top cells, 169,224 um2 die
      - `Cluster placement <cluster_placement.rst>`_
 
-Other records: `Engine size against the tail state count <engine_tail_states.rst>`_ and
-`Testbench, mutants and coverage <bench.rst>`_.
+Other records: `Engine size against the tail state count <engine_tail_states.rst>`_,
+`Testbench, mutants and coverage <bench.rst>`_ and `Cluster sign-off on the placed database <cluster_signoff_placed.rst>`_.
