@@ -47,6 +47,16 @@ clocks before the clock tree. A dash means the stage did not reach that figure.
      - \-
      - 25,120 cells, 47.8%
      - `Engine placement <engine_placement.rst>`_
+   * - first clock tree and route
+     - engine
+     - detailed route (not finished)
+     - +15.4 (global route)
+     - \-
+     - +9.9 (global route)
+     - 0
+     - 3 router markers at the last pass seen
+     - 6,645 hold buffers added
+     - `Engine clock tree and routing, first pass <engine_route_first.rst>`_
    * - 588 x 288 um die
      - cluster
      - placement

@@ -1,4 +1,5 @@
-# rxe_engine partition: synthesis in ORFS, then floorplan, power grid, placement and views in OpenROAD
+# rxe_engine partition: synthesis in ORFS, then floorplan, power grid, placement, clock tree, routing and views in
+# OpenROAD, and the GDS in KLayout
 #
 # Each stage waits on a stamp that holds a hash of its inputs' content. A stamp is rewritten only when that hash
 # changes, so a stage runs again when an input's content changes, and never for a date alone.
@@ -30,6 +31,7 @@ define engine_stamp
 endef
 
 .PHONY: engine engine-synth engine-floorplan engine-grid engine-place engine-views engine-picture engine-force
+.PHONY: engine-cts engine-global-route engine-route engine-final
 engine: engine-views engine-picture
 engine-synth: $(ENGINE_BUILD)/synth.v
 engine-floorplan: $(ENGINE_BUILD)/floorplan.odb
@@ -37,6 +39,10 @@ engine-grid: $(ENGINE_BUILD)/grid.odb
 engine-place: $(ENGINE_BUILD)/placed.odb
 engine-views: $(ENGINE_BUILD)/views/rxe_engine.lef
 engine-picture: $(ENGINE_REPORTS)/placed.png
+engine-cts: $(ENGINE_BUILD)/cts.odb
+engine-global-route: $(ENGINE_BUILD)/global_route.odb
+engine-route: $(ENGINE_BUILD)/routed.odb
+engine-final: $(ENGINE_BUILD)/final.odb
 engine-force:
 
 # Synthesis
@@ -71,6 +77,50 @@ $(ENGINE_STAMPS)/place: $(ENGINE_BUILD)/grid.odb engine-force
 $(ENGINE_BUILD)/placed.odb: $(ENGINE_STAMPS)/place
 	$(ENGINE_OPENROAD) $(ENGINE_FLOW)/place.tcl > $(ENGINE_LOGS)/place.log 2>&1
 	sed -n '/Final congestion report/,/^Total/p' $(ENGINE_LOGS)/place.log > $(ENGINE_REPORTS)/place_congestion.txt
+
+# Clock tree at both corners, then setup and hold repair against it
+ENGINE_CORNER_SCRIPTS := $(ENGINE_FLOW)/corners.tcl $(ENGINE_FLOW)/libraries.tcl
+
+$(ENGINE_STAMPS)/cts: $(ENGINE_BUILD)/placed.odb engine-force
+	$(call engine_stamp,$< $(ENGINE_FLOW)/cts.tcl $(ENGINE_CORNER_SCRIPTS) $(ENGINE_SDC),)
+
+$(ENGINE_BUILD)/cts.odb: $(ENGINE_STAMPS)/cts
+	$(ENGINE_OPENROAD) $(ENGINE_FLOW)/cts.tcl > $(ENGINE_LOGS)/cts.log 2>&1
+
+# Global route and repair on its parasitics; the stage fails on any overflow
+$(ENGINE_STAMPS)/global_route: $(ENGINE_BUILD)/cts.odb engine-force
+	$(call engine_stamp,$< $(ENGINE_FLOW)/global_route.tcl $(ENGINE_CORNER_SCRIPTS) $(ENGINE_SDC),)
+
+$(ENGINE_BUILD)/global_route.odb: $(ENGINE_STAMPS)/global_route
+	$(ENGINE_OPENROAD) $(ENGINE_FLOW)/global_route.tcl > $(ENGINE_LOGS)/global_route.log 2>&1
+
+# Detailed route
+$(ENGINE_STAMPS)/route: $(ENGINE_BUILD)/global_route.odb engine-force
+	$(call engine_stamp,$< $(ENGINE_FLOW)/route.tcl,)
+
+$(ENGINE_BUILD)/routed.odb: $(ENGINE_STAMPS)/route
+	ENGINE_THREADS=$(ENGINE_THREADS) $(ENGINE_OPENROAD) $(ENGINE_FLOW)/route.tcl > $(ENGINE_LOGS)/route.log 2>&1
+
+# Fill, final database and GDS
+# The GDS is streamed with the kit's layer map and the cells kept as instances. The generated .lyt names its LEFs
+# relative to the DEF's folder, so it is written beside final.def; streamed from elsewhere, the vias would be lost.
+ENGINE_PLATFORM = $(FLOW_HOME)/platforms/asap7
+ENGINE_LEFS = $(ENGINE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,L R SL,$(ENGINE_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(foreach master,fakeram7_256x32 fakeram_256x64 fakeram7_64x256,$(ENGINE_PLATFORM)/lef/$(master).lef)
+ENGINE_CELL_GDS = $(foreach flavor,L R SL,$(ENGINE_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(ENGINE_STAMPS)/final: $(ENGINE_BUILD)/routed.odb engine-force
+	$(call engine_stamp,$< $(ENGINE_FLOW)/finish.tcl $(ENGINE_CORNER_SCRIPTS) $(ENGINE_SDC),)
+
+$(ENGINE_BUILD)/final.odb: $(ENGINE_STAMPS)/final
+	$(ENGINE_OPENROAD) $(ENGINE_FLOW)/finish.tcl > $(ENGINE_LOGS)/final.log 2>&1
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ENGINE_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(ENGINE_BUILD)/klayout.lyt --lef-files $(ENGINE_LEFS) --reference-dir $(ENGINE_BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rxe_engine -rd in_def=$(ENGINE_BUILD)/final.def \
+	  -rd in_files="$(ENGINE_CELL_GDS)" -rd seal_file= -rd out_file=$(ENGINE_BUILD)/final.gds \
+	  -rd tech_file=$(ENGINE_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE_LOGS)/gds.log 2>&1
 
 # Views for the cluster, each corner in a session of its own
 $(ENGINE_STAMPS)/views: $(ENGINE_BUILD)/placed.odb engine-force

@@ -1,4 +1,5 @@
 # rxe_engine views for the cluster: one timing view for the corner ENGINE_CORNER, and the abstract with the slow one
+# ENGINE_VIEW_STAGE names the database: placed (default, ideal clocks) or final (built tree, extracted wires).
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/libraries.tcl
@@ -8,14 +9,23 @@ set sdc_file [file normalize $flow_dir/../../constraints/rxe_engine.sdc]
 file mkdir $build/views
 
 # One corner a session: with several loaded, every view would get the slow corner's clock to output.
-read_db $build/placed.odb
+set stage [expr {[info exists ::env(ENGINE_VIEW_STAGE)] ? $::env(ENGINE_VIEW_STAGE) : "placed"}]
+if {$stage ni {placed final}} {
+  error "views: ENGINE_VIEW_STAGE is $stage, not placed or final"
+}
+read_db $build/$stage.odb
 read_engine_liberty $corner
 
 # The views are written without port drivers, which write_timing_model would count into every arc.
 set ::timing_view 1
+set ::clock_tree_built [expr {$stage eq "final"}]
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name rxe_engine_$corner -cell_name rxe_engine $build/views/rxe_engine_$corner.lib
 
