@@ -15,16 +15,17 @@ The specification is in `doc/spec.rst`, the ports and registers in `doc/interfac
 ## Status
 
 Nothing is signed off yet. Both levels are synthesized at full size and placed on the designed floorplan, and the
-testbench, mutant and coverage checks pass at both levels. Clock trees, routing, scan stitching at the top, GDS and
-the full `signoff run` are the next work. Figures below come from commit 5a0a92d (flows and RTL) and from the
-bench runs on the cases of that commit; each names its run record in `runs/`.
+testbench, mutant and coverage checks pass at both levels. The engine has had a first clock tree and routing pass;
+the cluster ends at placement. Clock trees, routing, scan stitching at the top, GDS and a passing `signoff run` are the
+next work. The figures below come from the sources of commit a11f10f (the RTL and cases are unchanged since the runs
+that made them), and each row names its run record in `runs/`.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C with 5% OCV | 1,250 ps | engine WNS +68.2 ps, cluster +138.7 ps, placed, ideal clocks (`runs/engine_placement.rst`, `runs/cluster_placement.rst`) | open: no clock tree or routing yet |
-| hold at FF, every mode | met | cluster -6.7 ps placed with ideal clocks | open |
-| insertion delay, cluster pin to flop / inside an engine | 595 ps / 350 ps | not built | open |
-| skew per engine / across the cluster | 80 ps / 100 ps | not built | open |
+| core clock, setup at SS 0.63 V 100 C with 5% OCV | 1,250 ps | engine WNS +68.2 ps placed, +15.4 ps at global route; cluster +138.7 ps placed, ideal clocks (`runs/engine_placement.rst`, `runs/cluster_placement.rst`) | open: not timed on extracted parasitics |
+| hold at FF, every mode | met | engine +9.9 ps at global route (`runs/engine_route_first.rst`); cluster -6.7 ps placed with ideal clocks | open |
+| insertion delay, cluster pin to flop / inside an engine | 595 ps / 350 ps | engine registers 274 to 307 ps, class SRAM 403 ps at global route; cluster tree not built | open |
+| skew per engine / across the cluster | 80 ps / 100 ps | engine 33 ps among registers, 49 ps with the SRAMs; cluster not built | open |
 | SLVT share | at most 25% | 0% in both levels at placement | met at placement |
 | engine utilization at floorplan | 46% | 46.0% (132 x 137.7 um) | met |
 | outline | about 2:1, channels at most 12 um | 587.95 x 287.82 um (2.04:1), 12 um channels, spine and strips | met |
