@@ -69,4 +69,4 @@ clocks before the clock tree. A dash means the stage did not reach that figure.
      - `Cluster placement <cluster_placement.rst>`_
 
 Other records: `Engine size against the tail state count <engine_tail_states.rst>`_,
-`Testbench, mutants and coverage <bench.rst>`_ and `Cluster sign-off on the placed database <cluster_signoff_placed.rst>`_.
+`Testbench, mutants and coverage <bench.rst>`_ and `Sign-off on the placed databases <cluster_signoff_placed.rst>`_.
