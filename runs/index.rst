@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of a flow stage. Figures are at the slow corner for setup and the fast corner for hold, with ideal
-clocks before the clock tree. A dash means the stage did not reach that figure.
+clocks before the clock tree. A dash means the stage did not reach that figure. The engine's timing rests on the
+SRAMs' typical-only view with a 10% derate, so its slacks are estimates.
 
 .. list-table::
    :header-rows: 1

@@ -18,7 +18,8 @@ Nothing is signed off yet. Both levels are synthesized at full size and placed o
 testbench, mutant and coverage checks pass at both levels. The engine has had a first clock tree and routing pass;
 the cluster ends at placement. Clock trees, routing, scan stitching at the top, GDS and a passing `signoff run` are the
 next work. The figures below come from the sources of commit a11f10f (the RTL and cases are unchanged since the runs
-that made them), and each row names its run record in `runs/`.
+that made them), and each row names its run record in `runs/`. The SRAMs have a typical-only timing view, taken with
+a 10% derate at every corner, so every engine timing figure is an estimate.
 
 | target | specification | measured | state |
 |---|---|---|---|
