@@ -74,5 +74,6 @@ Problems and fixes
 - With the scan enable held at 1, OpenSTA passes no clock through the gates, so shift-mode hold is repaired with the
   scan enable left free.
 
-Not run: fill, the final database and GDS, timing on extracted parasitics, views from the routed database and the
+The detailed route was stopped unfinished, in a pass that still held three markers, so no routed database was
+saved. Not run: fill, the final database and GDS, timing on extracted parasitics, views from the routed database and the
 engine's sign-off. The SRAM clock insertion is over its cap and is the next change to the clock tree stage.
