@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include flow/engine/engine.mk
 include flow/cluster/cluster.mk
+include flow/cluster/bumps.mk
 include checks/checks.mk
 include checks/sim.mk
 include flow/handoff/handoff.mk

@@ -806,8 +806,8 @@ Power
 The engines route signals on M1 to M5 and bring their supplies up to M5 straps, which also serve as their supply pins.
 The top routes signals on M1 to M7 and puts M8 and M9 meshes over the whole die. Over each engine, M6 straps cross the
 engine's M5 straps at a pitch of about 20 um, with via stacks from there up to M9. The cluster is fed from the chip's
-bump array, taken as one VDD and one VSS bump every 50 um in each direction, and each bump is modelled as its 16 um pad
-on the M9 straps.
+bump array, taken as one VDD and one VSS bump every 50 um in each direction, centred from (25, 25) um for VDD and from
+(50, 50) um for VSS, and each bump that lies wholly on the die is modelled as its 16 um pad on the M9 straps of its net.
 
 Each SRAM counts 2.5 mW, 15 mW for an engine and 120 mW for the cluster. The head groups, at about 2.2 W/mm2, are the
 hot spots.

@@ -23,6 +23,7 @@ rm -f "$logs"/*.result
 
 # Model and generated cases
 step cases python3 model/gen_cases.py --check
+step bumps make --no-print-directory cluster-bumps-check
 step pytest python3 -m pytest -q model tests
 
 # Testbench and mutants at both levels, beside the flows
@@ -45,7 +46,7 @@ wait "$bench_jobs"
 
 passed=0
 failed=0
-for name in cases pytest bench-cluster bench-engine engine-place early-engine placed-engine cluster-place early-cluster \
+for name in cases bumps pytest bench-cluster bench-engine engine-place early-engine placed-engine cluster-place early-cluster \
         placed-cluster floorplan; do
     echo "=== $name"
     if [ -f "$logs/$name.log" ]; then
