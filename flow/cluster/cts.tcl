@@ -1,5 +1,6 @@
 # Clock trunk, register and pclk trees, then setup and hold repair against them in every mode
 source [file join [file dirname [info script]] views.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 open_stage 3_place
 
 set block [ord::get_db_block]
@@ -130,56 +131,9 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc is_tree_buffer {inst} {
-    return [regexp {^BUF} [[$inst getMaster] getName]]
-}
-
-proc output_net {inst} {
-    return [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
-}
-
-# Register clock pins and clock gates reached from a net through tree buffers
-proc sinks_below {net} {
-    set sinks {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach pin [$net getITerms] {
-            if {![$pin isInputSignal]} {
-                continue
-            }
-            if {[is_tree_buffer [$pin getInst]]} {
-                lappend pending [output_net [$pin getInst]]
-            } else {
-                lappend sinks $pin
-            }
-        }
-    }
-    return $sinks
-}
-
-proc late_arrival {pins} {
-    return [lmap pin $pins {
-        get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise
-    }]
-}
-
-# Register sinks of each group, where a group shares one point at which delay can be added: in each column the free
-# registers and all gated registers, and then each clock gate
-set root_groups [dict create]
-set gate_groups [dict create]
-foreach column {0 1 2 3} register_net $register_nets gate_net $gate_nets {
-    dict set root_groups free_$column [list clk_register_tap_$column [sinks_below $register_net]]
-    set gated {}
-    foreach gate_pin [sinks_below $gate_net] {
-        set gate [$gate_pin getInst]
-        set sinks [sinks_below [output_net $gate]]
-        dict set gate_groups [$gate getName] [list [$gate getName] $sinks]
-        lappend gated {*}$sinks
-    }
-    dict set root_groups gated_$column [list clk_gate_tap_$column $gated]
-}
+set groups [clock_groups]
+set root_groups [lindex $groups 0]
+set gate_groups [lindex $groups 1]
 
 proc report_arrivals {title} {
     global root_groups engine_pins clock_report
@@ -200,55 +154,14 @@ report_arrivals "tree as built"
 
 # Top registers balanced to the engines' registers
 # The target is the mean engine clock pin arrival plus the engine's own register latency, at the slow corner. The
-# top's trees are shallower, so each group gets delay buffers ahead of its root until its mean is within half a
-# buffer of the target: first the column groups, then each clock gate.
-set delay_master BUFx2_ASAP7_75t_L
-set delay_step 20.0
+# top's trees are shallower, so each group gets delay buffers ahead of its root: first the column groups, then each
+# clock gate.
 set pin_arrival [mean [lmap pin $engine_pins {get_property [get_pins [join $pin /]] arrival_max_rise}]]
 set target [expr {$pin_arrival + [dict get $engine_latency SS]}]
 puts [format "register target %.1f ps: engine clock pins %.1f ps and engine registers %.1f ps later" \
     $target $pin_arrival [dict get $engine_latency SS]]
 
-proc pad_groups {groups} {
-    global block target delay_master delay_step
-    set total 0
-    for {set round 1} {$round <= 20} {incr round} {
-        set inserted 0
-        dict for {name group} $groups {
-            lassign $group root sinks
-            if {![llength $sinks]} {
-                continue
-            }
-            set missing [expr {$target - [mean [late_arrival $sinks]]}]
-            if {$missing < $delay_step / 2} {
-                continue
-            }
-            set inst [$block findInst $root]
-            set pin_name [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-            set pin [$inst findITerm $pin_name]
-            lassign [$inst getLocation] x y
-            set count [expr {max(1, int(0.75 * $missing / $delay_step))}]
-            for {set index 0} {$index < $count} {incr index} {
-                insert_buffer -net [get_nets [[$pin getNet] getName]] -load_pins [get_pins $root/$pin_name] \
-                    -buffer_cell $delay_master -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-                    -buffer_name clkdelay -net_name clknet_delay
-            }
-            incr inserted $count
-        }
-        puts "register balance, round $round: $inserted delay buffers"
-        incr total $inserted
-        if {!$inserted} {
-            break
-        }
-        estimate_parasitics -placement
-    }
-    return $total
-}
-
-set delay_count [pad_groups $root_groups]
-incr delay_count [pad_groups $gate_groups]
-detailed_placement
-estimate_parasitics -placement
+lassign [balance_groups $root_groups $gate_groups $target placement] delay_count
 report_arrivals [format "balanced to %.1f ps with %d delay buffers" $target $delay_count]
 
 # Trunk wires

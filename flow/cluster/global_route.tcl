@@ -1,5 +1,6 @@
 # Global route on M2 to M7, then setup and hold repair on its parasitics in every mode
 source [file join [file dirname [info script]] views.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 set ::clock_tree_built 1
 open_stage 4_cts
 
@@ -21,6 +22,20 @@ estimate_parasitics -global_routing
 read_constraints func
 report_clock_arrivals "global route" $clock_report
 report_slack "global route, func" $slack_report
+
+# Clock balance on the routed wires
+# The tree step balanced the top's groups on estimated wires, and the routed leaves of the slices and statistics
+# counters came out up to 80 ps later than that, which made hold repair fill the spine beside slices 1 and 5 with
+# about 1,200 buffers. Each group is balanced again here to the engines' registers, adding or taking out delay
+# buffers ahead of its root.
+set engine_latency [engine_latency]
+set pin_arrival [mean [lmap engine [engines] {get_property [get_pins [$engine getName]/clk] arrival_max_rise}]]
+set target [expr {$pin_arrival + [dict get $engine_latency SS]}]
+lassign [balance_groups {*}[clock_groups] $target global_routing 6] added removed
+puts [format "clock balance at global route to %.1f ps: %d delay buffers added, %d taken out" $target $added $removed]
+report_clock_arrivals [format "global route, balanced to %.1f ps (+%d -%d delay buffers)" $target $added $removed] \
+    $clock_report
+report_slack "global route, clock balanced" $slack_report
 
 # Functional repair
 # The extracted wires read slews up to 35% above this stage's estimates on the long spine nets (442 ps against a

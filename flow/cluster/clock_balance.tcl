@@ -1,0 +1,184 @@
+# Clock groups of the top and their balance to the engines' registers, shared by the tree and global-route stages
+proc is_tree_buffer {inst} {
+    return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+    return [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+}
+
+proc clock_input {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+# Register clock pins and clock gates reached from a net through tree buffers
+proc sinks_below {net} {
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} {
+                continue
+            }
+            if {[is_tree_buffer [$pin getInst]]} {
+                lappend pending [output_net [$pin getInst]]
+            } else {
+                lappend sinks $pin
+            }
+        }
+    }
+    return $sinks
+}
+
+proc late_arrival {pins} {
+    return [lmap pin $pins {
+        get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise
+    }]
+}
+
+# Register sinks of each group, where a group shares one point at which delay can be added. Each column has a
+# group of free registers and one of gated registers, whose root is the column's gate tap, and each clock gate is a
+# group of its own. A root group is {root sinks gates}, a gate group {gate sinks}.
+proc clock_groups {} {
+    set block [ord::get_db_block]
+    set root_groups [dict create]
+    set gate_groups [dict create]
+    foreach column {0 1 2 3} {
+        set register_net [$block findNet clknet_clk_register_tap_$column]
+        set gate_net [$block findNet clknet_clk_gate_tap_$column]
+        if {$register_net eq "NULL" || $gate_net eq "NULL"} {
+            error "no clock taps of column $column"
+        }
+        dict set root_groups free_$column [list clk_register_tap_$column [sinks_below $register_net] {}]
+        set gated {}
+        set gates {}
+        foreach gate_pin [sinks_below $gate_net] {
+            set gate [$gate_pin getInst]
+            set sinks [sinks_below [output_net $gate]]
+            dict set gate_groups [$gate getName] [list [$gate getName] $sinks]
+            lappend gated {*}$sinks
+            lappend gates [$gate getName]
+        }
+        dict set root_groups gated_$column [list clk_gate_tap_$column $gated $gates]
+    }
+    return [list $root_groups $gate_groups]
+}
+
+# Delay buffers ahead of a group's root, nearest first
+proc delay_chain {root} {
+    set chain {}
+    set inst [[ord::get_db_block] findInst $root]
+    while 1 {
+        set driver [[[clock_input $inst] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkdelay* [[$driver getInst] getName]]} {
+            return $chain
+        }
+        set inst [$driver getInst]
+        lappend chain $inst
+    }
+}
+
+# Takes a delay buffer out of the tree: its loads move to its input net. The name is checked first, because
+# remove_buffers with no instance strips every buffer of the design, the clock trees too.
+proc remove_delay_buffer {inst} {
+    set name [$inst getName]
+    if {![string match clkdelay* $name]} {
+        error "clock balance: $name is no delay buffer"
+    }
+    remove_buffers [get_cells $name]
+}
+
+# Moves one group's mean arrival towards the target by whole delay buffers ahead of its root, and returns the
+# number of buffers added (negative when taken out). A late group loses buffers only where earlier balancing
+# put them. offset is the group's arrival that counts, less its mean.
+proc shift_group {root sinks target {offset 0.0}} {
+    global delay_master delay_step
+    set block [ord::get_db_block]
+    if {![llength $sinks]} {
+        return 0
+    }
+    set missing [expr {$target - [mean [late_arrival $sinks]] - $offset}]
+    if {abs($missing) < $delay_step / 2} {
+        return 0
+    }
+    set count [expr {max(1, int(0.75 * abs($missing) / $delay_step))}]
+    if {$missing < 0} {
+        set chain [delay_chain $root]
+        set count [expr {min($count, [llength $chain])}]
+        foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+            remove_delay_buffer $inst
+        }
+        return [expr {-$count}]
+    }
+    set inst [$block findInst $root]
+    set pin [clock_input $inst]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -net [get_nets [[$pin getNet] getName]] -load_pins [get_pins $root/[[$pin getMTerm] getName]] \
+            -buffer_cell $delay_master -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name clkdelay -net_name clknet_delay
+    }
+    return $count
+}
+
+proc update_parasitics {parasitics changed} {
+    if {$parasitics eq "global_routing"} {
+        global_route -start_incremental
+        if {$changed} {
+            detailed_placement
+        }
+        global_route -end_incremental
+    } elseif {$changed} {
+        detailed_placement
+    }
+    estimate_parasitics -$parasitics
+}
+
+# Balances the column roots first and then each clock gate, in rounds until no group moves. A column's gated root
+# is set by its latest gate, so that the shared delay never carries a gate past the target, and the other gates
+# then get delay of their own. Returns the buffers added and taken out.
+set delay_master BUFx2_ASAP7_75t_L
+set delay_step 20.0
+proc balance_groups {root_groups gate_groups target parasitics {rounds 20}} {
+    set added 0
+    set removed 0
+    foreach level {roots gates} {
+        for {set round 1} {$round <= $rounds} {incr round} {
+            set moved 0
+            if {$level eq "roots"} {
+                dict for {name group} $root_groups {
+                    lassign $group root sinks gates
+                    set offset 0.0
+                    if {[llength $gates]} {
+                        set latest [tcl::mathfunc::max {*}[lmap gate $gates {
+                            set gate_sinks [lindex [dict get $gate_groups $gate] 1]
+                            expr {[llength $gate_sinks] ? [mean [late_arrival $gate_sinks]] : -1e9}
+                        }]]
+                        set offset [expr {$latest - [mean [late_arrival $sinks]]}]
+                    }
+                    set count [shift_group $root $sinks $target $offset]
+                    if {$count} {
+                        incr moved
+                        if {$count > 0} { incr added $count } else { incr removed [expr {-$count}] }
+                    }
+                }
+            } else {
+                dict for {name group} $gate_groups {
+                    set count [shift_group {*}$group $target]
+                    if {$count} {
+                        incr moved
+                        if {$count > 0} { incr added $count } else { incr removed [expr {-$count}] }
+                    }
+                }
+            }
+            puts "clock balance, $level round $round: $moved groups moved"
+            if {!$moved} {
+                break
+            }
+            update_parasitics $parasitics 1
+        }
+    }
+    return [list $added $removed]
+}
