@@ -7,6 +7,30 @@ engines and reads statistics over APB. This document gives what is seen at the c
 engine's own ports, fully enough to verify the design from them. Sizes that depend on the tail state count are given
 for ``TAIL_STATES`` (package ``rxe_pkg``), which is 40 in this release and may be set from 24 to 48.
 
+Revisions
+---------
+
+The design exists in three revisions. Each one contains the changes of the one before it, and whatever this document
+does not mark as changed is the same in all three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Revision
+     - Change
+     - Sections
+   * - base
+     - The design as frozen at netlist freeze
+     -
+   * - ECO 1
+     - Open-ended repetition. Bit 16 of each ``COUNTER_BOUND`` register lets its counter hold at the lower bound
+       instead of failing.
+     - `Tail NFA`_, `Engine registers`_
+   * - ECO 2
+     - Urgent arbitration. Engines whose result FIFO is nearly full are served ahead of the others.
+     - `Order between engines`_
+
 Cluster ports
 -------------
 
@@ -145,8 +169,9 @@ Events
 ------
 
 An event is transferred when ``m_evt_valid`` and ``m_evt_ready`` are both high at a rising edge of ``clk``. The events of
-one engine leave in byte order. Events of different engines are served round-robin, one per cycle. No event is ever
-dropped: an engine whose events wait stops scanning bytes, and its ingress bit falls once its input buffer fills.
+one engine leave in byte order. Events of different engines are served one per cycle, in the order given in
+`Order between engines`_. No event is ever dropped: an engine whose events wait stops scanning bytes, and its ingress
+bit falls once its input buffer fills.
 
 Event format
 ~~~~~~~~~~~~
@@ -203,6 +228,37 @@ holds while ``m_evt_ready`` is high and no other engine has an event waiting, wi
 - the first byte of a packet after a context swap from a packet of one or two bytes may wait up to 2 more cycles;
 - the first byte after a halt, a reset or an engine's own result-FIFO stall is not bound.
 
+Order between engines
+~~~~~~~~~~~~~~~~~~~~~
+
+Each engine's events wait for the arbiter in a slice of three entries beside the engine. The arbiter picks at most one
+waiting event per cycle. An event picked in cycle c is taken at the edge that ends cycle c into the ``m_evt``
+registers, or into a one-entry skid register behind them when ``m_evt_valid`` is high and ``m_evt_ready`` is low. The
+arbiter picks in every cycle in which an event is waiting and the skid register is empty, and the pick never depends
+on ``m_evt_ready`` in the same cycle. In every revision the events of one engine keep their byte order, and no event
+is dropped.
+
+In the base and in ECO 1 the order is round-robin. The arbiter keeps the number of the last engine served and picks
+the first engine with a waiting event after it, in the order 0, 1, ..., 7, 0. After the core reset the search starts
+at engine 1, as if engine 0 had been served last.
+
+In ECO 2 an engine can be urgent. Engine k is urgent in cycle c when its result FIFO occupancy in cycle c - 2 was 12
+or more, so urgency follows the occupancy with a delay of exactly D = 2 cycles. The occupancy in a cycle is the value
+on the engine's ``evt_occupancy`` port in that cycle, which is the number of events in its result FIFO (0 to 16, also
+read in ``STATUS[6:2]``). It does not count the event in the engine's output register. The rules for a pick in cycle
+c are:
+
+- When at least one engine with a waiting event is urgent, the pick goes to the first urgent engine with a waiting
+  event after the last engine served, in the round-robin order above.
+- When no engine with a waiting event is urgent, or all of them are, the pick is the same as in the base.
+- The last engine served is recorded for every pick, urgent or not, so both kinds of pick share one round-robin
+  position.
+
+An engine stops being urgent as soon as its occupancy two cycles earlier is 11 or less. For example, an engine whose
+FIFO holds 12 events in cycles 10 and 11 and 11 events from cycle 12 on is urgent in cycles 12 and 13 and is not
+urgent from cycle 14. Note that an engine that is not urgent waits for as long as an urgent engine has an event
+waiting, so ECO 2 gives no bound on its wait.
+
 Matching
 --------
 
@@ -227,9 +283,15 @@ The tail has ``TAIL_STATES`` states, each configured by ``STATE_CFG``, ``SUCCESS
 ``b`` the engine starts from the candidate vector ``E`` left by the previous byte and computes, for every state ``j``:
 
 1. ``admit[j]`` is 1 when the state's class select is 24 or more, or when ``member[select]`` is 1.
-2. Counter condition. A state bound to counter ``k`` (counter enable set) computes ``n = (count[k] != 0) ? count[k] + 1 :
-   1``. It fails when ``n > UPPER[k]`` or ``n == 255``. It may exit when ``n >= LOWER[k]``. A state with no counter never
-   fails here and may always exit.
+2. Counter condition. A state bound to counter ``k`` (counter enable set) computes ``n`` from ``c = count[k]``, by the
+   rule that ``OPEN[k]`` selects. ``OPEN[k]`` is bit 16 of ``COUNTER_BOUND[k]`` from ECO 1 on, and 0 in the base.
+
+   - ``OPEN[k] = 0``: ``n = (c != 0) ? c + 1 : 1``. The state fails when ``n > UPPER[k]`` or ``n == 255``.
+   - ``OPEN[k] = 1``: ``m = (c != 0) ? c + 1 : 1`` and ``n = min(m, max(LOWER[k], 1))``. The state never fails here,
+     and ``UPPER[k]`` is not used.
+
+   In both cases the state may exit when ``n >= LOWER[k]``. ``m`` and ``n`` are computed without wrapping, so a count
+   of 255 gives 256, which fails when ``OPEN[k]`` is 0. A state with no counter never fails here and may always exit.
 3. Capture condition. A recording state for buffer ``m`` fails when its buffer is recording and already holds 8 bytes.
    A comparing state for buffer ``m`` is admitted only when ``length[m] != 0``, ``position[m] < length[m]`` and ``b``
    equals byte ``position[m]`` of the buffer. It may exit when ``position[m] + 1 == length[m]``. Other states may
@@ -252,6 +314,16 @@ After the byte the shared state is updated:
   not complete, and 0 otherwise (including when it completes).
 
 Several states may share a counter or a buffer. They then share ``n``, the append and the position exactly as above.
+
+An open counter (ECO 1) rises by one per byte until it reaches ``LOWER[k]``, or 1 when ``LOWER[k]`` is 0, and then
+holds there, so its states may exit on every later byte. With ``LOWER[k] = 3`` an active state sees ``n`` = 1, 2, 3,
+3, 3 and may exit from the third byte on, however long the run. With ``LOWER[k] = 255`` the count climbs to 255 and
+stays. As before, the counter becomes 0 when no state bound to it is active, so the next run starts again at 1.
+
+A held count is an ordinary 8-bit value and is saved and restored with the context like any other count. ``OPEN`` is
+configuration, not context, so it is not swapped with the flows. It can only be written while the engine is halted,
+and a change then applies from the next byte to whatever count the context holds. For example, a context that holds
+count 10 on a counter with ``LOWER`` = 5 gives ``n = 5`` on its next active byte once ``OPEN`` is set.
 
 Context swaps
 ~~~~~~~~~~~~~
@@ -312,7 +384,7 @@ allowed. Any other address is refused.
    * - 0x0010 + k, k = 0 to 3
      - ``COUNTER_BOUND[k]``
      - RW
-     - [7:0] lower bound, [15:8] upper bound, [16] reserved (reads 0)
+     - [7:0] lower bound, [15:8] upper bound, [16] ``OPEN`` in ECO 1 and ECO 2 (reserved and read as 0 in the base)
    * - 0x0100 + j, j below ``TAIL_STATES``
      - ``STATE_CFG[j]``
      - RW

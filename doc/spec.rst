@@ -977,6 +977,123 @@ The base design leaves room for them:
 
 ECO 1 is built on the routed base and ECO 2 on the routed ECO 1. The last revision holds both changes.
 
+The base RTL stays frozen, so that the base database can always be rebuilt. Each change is a patch under ``eco/``
+that is applied to a copy of ``rtl/``, ECO 2's on top of ECO 1's. ``eco/check_patches.sh`` applies both
+patches to a scratch copy, lints every revision at both levels with Verilator and counts the cells that each patch
+adds. No existing register is renamed in either patch, because the ECO script copies the fan-in cones of the changed
+registers from the new netlist into the routed database by register name.
+
+ECO 1, open counters
+~~~~~~~~~~~~~~~~~~~~
+
+The rule is given in Linhares-RXE interface (Tail NFA). Each ``g_bound[k]`` block of ``rxe_engine_config`` gets one
+flop, ``open_flag``, beside the 16 bound bits in ``stored``. It takes bit 16 of a ``COUNTER_BOUND`` write, is cleared
+by the core reset and is read back in bit 16. It is clocked through the same gate as the bounds, so it joins their
+clock leaf. The four flags reach the tail array as ``open_ended[3:0]``. They are not in the context word.
+
+The tail array keeps its scheme of deciding the bounds one cycle ahead. Beside ``count[k]`` it holds ``fail_flag[k]``
+and ``exit_flag[k]``, the fail and exit decisions for the counter's next step, and the loop reads only these flags.
+For an open counter ``exit_flag[k]`` says whether the incremented count has reached the lower bound, and that is also
+the condition for holding. So the hold needs no compare of its own:
+
+- ``saturated`` is ``open_ended[k]`` and ``exit_flag[k]``.
+- The stepped count is the ceiling, ``max(LOWER, 1)``, when ``saturated`` is set and the incremented count otherwise.
+- The next exit flag is ``saturated`` ORed with the base compare, which still works on the incremented count. With
+  count 255 that increment wraps, and the ``saturated`` term then gives the exit.
+- The fail flag is forced to 0 for an open counter in all three places that compute it: the context load, a step and
+  an idle counter.
+
+All of this sits on the data inputs of the muxes that ``counter_active`` selects, between the count register and the
+count and flag registers. ``counter_active`` comes out of the loop, through the OR over the states bound to the
+counter, and it still drives the same mux selects, so the tail loop gets no new level. The path from the count
+register to ``count`` gains the hold mux, and the paths to the flags gain one gate. Both are register-to-register
+paths outside the loop. They have not been timed yet.
+
+Per counter the change needs about 16 gates: 4 for the zero test of ``LOWER`` and the ceiling, 1 for ``saturated``, 8
+for the hold mux, 1 for the exit OR and 2 for the fail gating. The four counters and the read-back of bit 16 make
+about 70 gates and 4 flops per engine.
+
+ECO 2, urgent arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule is given in Linhares-RXE interface (Order between engines). The arbiter gets eight flops, ``urgent[7:0]``,
+in the block that already registers the occupancy copies for the statistics, with the same synchronous reset. Flag k
+is set when the copy ``occupancy[k]`` reads 12 or more, which is bit 4, or bits 3 and 2 together, one complex gate per
+engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Register
+     - Holds the occupancy of cycle c in cycle
+   * - Result FIFO fill level in the engine, which drives ``evt_occupancy`` directly
+     - c
+   * - Occupancy copy in the arbiter
+     - c + 1
+   * - Urgent flag
+     - c + 2
+
+The urgent flags therefore lag the FIFO by D = 2 cycles. We take them from the copies rather than from the engines'
+ports because the occupancy wires run up to 460 um from engine 0 and carry the longest port path at the top. A gate
+on them would cut into that path, while one more cycle of delay changes nothing that the change order asks for.
+
+The round robin itself is unchanged. It now runs on ``request`` instead of ``slice_valid``, where ``request`` is
+``slice_valid & urgent`` when that is not zero, and ``slice_valid`` otherwise. The pointer ``above_last`` is updated
+on every grant as before. ``granted`` and the pops still depend only on ``slice_valid`` and ``skid_valid``, so the
+grant never sees ``m_evt_ready``. The grant paths from the slice valid flags gain an AND, an OR of eight in two levels
+and a 2:1 mux ahead of the round robin, which has not been timed yet.
+
+The change needs 8 compare gates, 8 ANDs, 3 gates for the OR of eight and 8 muxes, about 27 gates and 8 flops, well
+under the 90 gates planned for it.
+
+Cell counts
+~~~~~~~~~~~
+
+``eco/check_patches.sh`` synthesizes each revision flat with Yosys (``read_slang``, ``synth -flatten``), and maps it
+to the ASAP7 LVT cells at the slow corner for a rough count. The engine is a black box at the top. The table gives the
+cells that each patch adds to the revision before it, flops included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Patch and module
+     - Yosys gates before ABC
+     - Yosys gates after ABC
+     - ASAP7 cells
+     - Flops
+   * - ECO 1, ``rxe_tail_array``
+     - +108
+     - -6
+     - +70
+     - 0
+   * - ECO 1, ``rxe_engine_config``
+     - +10
+     - +16
+     - +23
+     - +4
+   * - ECO 1, ``rxe_engine``
+     - +118
+     - -2
+     - +19
+     - +4
+   * - ECO 2, ``rxe_event_arbiter``
+     - +135
+     - +62
+     - -278
+     - +8
+   * - ECO 2, ``rxe_cluster`` without the engines
+     - +127
+     - +57
+     - +16
+     - +8
+
+ABC restructures whole modules, so a small patch can move a module's count in either direction by more than the patch
+itself. The arbiter, for example, maps to 278 fewer ASAP7 cells after ECO 2 although it gained logic. The counts
+before ABC are the steadiest, and they are high because Yosys maps every compare and mux to plain gates there. Both patches stay far
+inside the 300 cells per engine and 400 at the top that an ECO may add.
+
 Verification
 ------------
 
