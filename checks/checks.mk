@@ -21,7 +21,7 @@ CHECKS_ARGS = --out $(CHECKS_BUILD) --jobs $(CHECKS_JOBS) \
   --cluster-odb $(CHECKS_CLUSTER_ODB) --cluster-sdc $(CHECKS_CLUSTER_SDC)
 
 .PHONY: own-checks check-flat-timing check-insertion-delay check-slvt-share check-utilization-channels
-.PHONY: check-clock-slew
+.PHONY: check-clock-slew check-eco-reserve
 
 # Every check runs, even after one has failed, and the last line counts them
 own-checks:
@@ -41,3 +41,6 @@ check-utilization-channels:
 
 check-clock-slew:
 	python3 checks/own_checks.py clock_slew $(CHECKS_ARGS)
+
+check-eco-reserve:
+	python3 checks/own_checks.py eco_reserve $(CHECKS_ARGS)

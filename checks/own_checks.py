@@ -20,13 +20,30 @@ SLVT_SHARE_PCT = 25.0
 ENGINE_UTILIZATION_PCT = 46.0
 GAP_UM = 12.0
 
+# ECO reserve: setup slack at the slow corner, free sites within the reach, and room on a clock leaf within the
+# reach for the new flops. A leaf has room when it still has no more sinks than the busiest leaf of the block after
+# taking the new flops, and its sinks' slew at the typical corner, scaled by the added pins, stays under sign-off's
+# clock-pin limit for ASAP7.
+ECO_SETUP_PS = 100.0
+ECO_FREE_SITES_PCT = 10.0
+ECO_REACH_UM = 20.0
+ECO_CLOCK_SLEW_PS = 60.0
+ECO_PATHS = 10
+ECO_RESERVE = {
+    "engine": {"cells": "u_tail_array/count* u_tail_array/fail_flag* u_tail_array/exit_flag*",
+               "loop": "u_tail_array/*", "new_flops": 4, "what": "counters"},
+    "cluster": {"cells": "u_event_arbiter.above_last* u_event_arbiter.m_evt_valid* u_event_arbiter.skid_valid* "
+                         "u_event_arbiter.m_evt_data* u_event_arbiter.skid_data*",
+                "loop": "", "new_flops": 8, "what": "arbiter"},
+}
+
 ENGINE = "rxe_engine"
 CLUSTER = "rxe_cluster"
 ENGINES = [f"u_engine{k}" for k in range(8)]
 CLOCK = "clk"
 CORNERS = {"slow": "SS", "fast": "FF"}
 MODES = ["func", "capture", "shift"]
-CHECKS = ["flat_timing", "insertion_delay", "slvt_share", "utilization_channels", "clock_slew"]
+CHECKS = ["flat_timing", "insertion_delay", "slvt_share", "utilization_channels", "clock_slew", "eco_reserve"]
 CROSSING_PATHS = 10
 SRAM_NOTE = "estimate: SRAM typical view"
 
@@ -50,6 +67,8 @@ INSERTION_RECORDS = {**SESSION_RECORDS, "source": {3}, "sinks": {9}, "unclocked"
                      "mixed_clocks": {1}, "entry": {3}}
 SLEW_RECORDS = {**SESSION_RECORDS, "limit": {1, 2}, "over": {3}, "pins": {3}, "worst": {3}}
 LAYOUT_RECORDS = {"design": {1}, "die": {4}, "core": {4}, "cells": {3}, "block": {7}, "master": {3}}
+ECO_RECORDS = {"session": {1}, "annotation": {3}, "unannotated": {1}, "registers": {2}, "setup": {1, 3},
+               "unconstrained": {1}, "path": {3}, "loop": {3}, "sites": {3}, "leaf": {4}, "leaves": {3}}
 
 
 def parse_records(text, formats, source="records"):
@@ -541,6 +560,85 @@ def judge_clock_slew(sessions, levels, corners=CORNERS, modes=MODES):
     return report
 
 
+# ECO reserve
+def judge_eco_reserve(sessions, levels=("engine", "cluster")):
+    report = Report("eco_reserve")
+    for level in levels:
+        records = sessions.get(level)
+        if records is None:
+            report.cannot_run(f"no ECO reserve session for the {level}")
+            continue
+        what = ECO_RESERVE[level]["what"]
+        new_flops = ECO_RESERVE[level]["new_flops"]
+        label = f"{level} {what}"
+        judge_session(report, level, records, [])
+
+        # Setup
+        registers = select(records, "registers")
+        cells, pins = (integer(value, level) for value in registers[0]) if len(registers) == 1 else (0, 0)
+        if not cells or not pins:
+            report.item(False, f"{label} registers", f"{cells} registers and {pins} data pins found")
+            continue
+        counts = select(records, "unconstrained")
+        if len(counts) != 1:
+            raise CannotRun(f"{level}: no count of untimed reserve pins")
+        unconstrained = integer(counts[0][0], level)
+        setup = select(records, "setup")
+        if len(setup) != 1 or setup[0][0] == "none":
+            report.item(False, f"{label} setup >= {ECO_SETUP_PS:.0f} ps", "no timed path")
+        else:
+            slack, start, end = setup[0]
+            slack = number(slack, level)
+            report.item(slack >= ECO_SETUP_PS, f"{label} setup >= {ECO_SETUP_PS:.0f} ps",
+                        f"{slack:+.1f} ps slow, {start} -> {end} ({cells} registers)")
+        report.item(not unconstrained, f"{label} data pins timed", f"{pins - unconstrained} of {pins}")
+
+        # Free sites
+        sites = select(records, "sites")
+        if len(sites) != 1 or sites[0][0] == "none":
+            report.item(False, f"{label} free sites >= {ECO_FREE_SITES_PCT:.0f}%", "no row within reach")
+        else:
+            free, region, used = (number(value, level) for value in sites[0])
+            report.item(free >= ECO_FREE_SITES_PCT, f"{label} free sites >= {ECO_FREE_SITES_PCT:.0f}%",
+                        f"{free:.1f}% of {region:.0f} um2 within {ECO_REACH_UM:.0f} um ({used:.0f} um2 used)")
+
+        # Clock leaf room
+        totals = select(records, "leaves")
+        if len(totals) != 1:
+            raise CannotRun(f"{level}: no clock leaf summary")
+        most = integer(totals[0][2], level)
+        leaves = []
+        for name, distance, sinks, slew in select(records, "leaf"):
+            sinks = integer(sinks, level)
+            slew = number(slew, level)
+            after = slew * (sinks + new_flops) / sinks if sinks else float("inf")
+            room = sinks + new_flops <= most and after <= ECO_CLOCK_SLEW_PS
+            leaves.append((not room, number(distance, level), name, sinks, slew, after))
+        leaves.sort()
+        if not leaves:
+            report.item(False, f"{label} clock leaf room", f"no clock leaf within {ECO_REACH_UM:.0f} um")
+        else:
+            full, distance, name, sinks, slew, after = leaves[0]
+            report.item(not full, f"{label} clock leaf room for {new_flops} flops",
+                        f"{name} at {distance:.1f} um, {sinks} + {new_flops} sinks of at most {most}, "
+                        f"slew {slew:.1f} -> {after:.1f} ps typical")
+            roomy = sum(1 for leaf in leaves if not leaf[0])
+            report.info(f"{label} leaves within {ECO_REACH_UM:.0f} um", f"{len(leaves)}, {roomy} with room")
+
+        # Paths
+        report.table(f"Worst setup paths into the {level} {what}, slow corner",
+                     [f"{number(slack, level):+8.1f} ps  {start} -> {end}"
+                      for slack, start, end in select(records, "path")])
+        loop = select(records, "loop")
+        if loop:
+            report.table(f"Worst setup paths from or into the {level} loop registers, slow corner (information)",
+                         [f"{number(slack, level):+8.1f} ps  {start} -> {end}" for slack, start, end in loop])
+    report.note(f"a clock leaf has room when, with the new flops, it carries no more sinks than the busiest leaf "
+                f"of the block and its sinks' typical-corner slew, scaled by the added pins, stays within "
+                f"{ECO_CLOCK_SLEW_PS:.0f} ps")
+    return report
+
+
 # Tool sessions
 def require_files(paths):
     missing = [path for path in paths if not os.path.isfile(path)]
@@ -599,6 +697,9 @@ class Designs:
             return [args.engine_odb, args.cluster_odb]
         if check == "clock_slew":
             return [*args.engine_sdc, *args.cluster_sdc]
+        if check == "eco_reserve":
+            return [args.engine_odb, args.engine_spef, *args.engine_sdc, args.cluster_odb, args.cluster_spef,
+                    *args.cluster_sdc, *self.engine_views()]
         flat = [args.cluster_netlist, args.cluster_spef, f"{args.engine_netlist} and {args.engine_spef} "
                 f"for each of {len(ENGINES)} engines", *args.cluster_sdc]
         if check == "flat_timing":
@@ -636,6 +737,32 @@ class Designs:
                                CHECK_PATHS_REPORT=stem + ".paths", **(extra or {}))
             command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", os.path.join(CHECK_DIR, script)]
             return run_session(command, environment, stem + ".records", stem + ".log", self.args.timeout, formats)
+        return work
+
+    def engine_views(self):
+        views = os.path.join(os.path.dirname(self.args.engine_odb), "views")
+        return [os.path.join(views, f"{ENGINE}_{tag}.lib") for tag in ("SS", "TT")]
+
+    def eco_session(self, level):
+        args = self.args
+        stem = os.path.join(self.folder("eco_reserve"), level)
+        if level == "engine":
+            files = [args.engine_odb, args.engine_spef, *args.engine_sdc]
+            environment = {"CHECK_ODB": args.engine_odb, "CHECK_SPEF": args.engine_spef,
+                           "CHECK_SDC": " ".join(args.engine_sdc), "CHECK_BLOCK_LIBS": ""}
+        else:
+            files = [args.cluster_odb, args.cluster_spef, *args.cluster_sdc, *self.engine_views()]
+            environment = {"CHECK_ODB": args.cluster_odb, "CHECK_SPEF": args.cluster_spef,
+                           "CHECK_SDC": " ".join(args.cluster_sdc), "CHECK_BLOCK_LIBS": " ".join(self.engine_views())}
+        reserve = ECO_RESERVE[level]
+        environment.update(CHECK_LEVEL=level, CHECK_RESERVE_CELLS=reserve["cells"], CHECK_LOOP_CELLS=reserve["loop"],
+                           CHECK_REACH_UM=str(ECO_REACH_UM), CHECK_PATH_COUNT=str(ECO_PATHS))
+
+        def work():
+            require_files(files)
+            command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
+                       os.path.join(CHECK_DIR, "eco_reserve.tcl")]
+            return run_session(command, environment, stem + ".records", stem + ".log", self.args.timeout, ECO_RECORDS)
         return work
 
     def layout_session(self, level):
@@ -725,12 +852,22 @@ def check_clock_slew(designs):
     return judged
 
 
+def check_eco_reserve(designs):
+    report = Report("eco_reserve")
+    results = run_sessions([(level, designs.eco_session(level)) for level in ("engine", "cluster")], designs.args.jobs)
+    good = split_failures(report, results)
+    if report.failed:
+        return report
+    return judge_eco_reserve(good)
+
+
 RUNNERS = {
     "flat_timing": check_flat_timing,
     "insertion_delay": check_insertion,
     "slvt_share": check_slvt,
     "utilization_channels": check_floorplan,
     "clock_slew": check_clock_slew,
+    "eco_reserve": check_eco_reserve,
 }
 
 

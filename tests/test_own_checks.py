@@ -291,6 +291,74 @@ def test_clock_slew_fails_on_an_empty_tree():
     assert any("no pin of the tree" in line for line in failed_labels(report)), report.text()
 
 
+# ECO reserve
+def eco_session(level, setup=231.9, free=64.3, sinks=7, slew=9.7, most=18, registers="40 40", unconstrained=0):
+    lines = [f"session {level}", "annotation 0 30 0", f"registers {registers}"]
+    if setup is None:
+        lines += ["setup none"]
+    else:
+        lines += [f"setup {setup} u_tail_array/position[0]/QN u_tail_array/count[31]/D",
+                  f"path {setup} u_tail_array/position[0]/QN u_tail_array/count[31]/D"]
+    lines += [f"unconstrained {unconstrained}", f"sites {free} 2609.0 932.2",
+              f"leaf u_config/g_bound[0].bound_clk 0.0 {sinks} {slew}", f"leaves 745 1 {most}"]
+    return parse(lines, checks.ECO_RECORDS)
+
+
+def eco_sessions(**changes):
+    sessions = {level: eco_session(level) for level in ("engine", "cluster")}
+    sessions["engine"] = eco_session("engine", **changes)
+    return sessions
+
+
+def test_eco_reserve_passes_with_room_everywhere():
+    report = checks.judge_eco_reserve(eco_sessions())
+    assert report.verdict() == "PASS", report.text()
+
+
+def test_eco_reserve_fails_on_counter_setup_under_the_reserve():
+    report = checks.judge_eco_reserve(eco_sessions(setup=87.5))
+    assert any("engine counters setup" in line and "87.5" in line for line in failed_labels(report)), report.text()
+
+
+def test_eco_reserve_fails_without_a_timed_path_or_registers():
+    assert any("no timed path" in line for line in failed_labels(checks.judge_eco_reserve(eco_sessions(setup=None))))
+    labels = failed_labels(checks.judge_eco_reserve(eco_sessions(registers="0 0")))
+    assert any("engine counters registers" in line for line in labels), labels
+    labels = failed_labels(checks.judge_eco_reserve(eco_sessions(unconstrained=3)))
+    assert any("data pins timed" in line and "37 of 40" in line for line in labels), labels
+
+
+def test_eco_reserve_fails_on_crowded_rows():
+    report = checks.judge_eco_reserve(eco_sessions(free=8.4))
+    assert any("free sites" in line and "8.4%" in line for line in failed_labels(report)), report.text()
+
+
+def test_eco_reserve_fails_without_room_on_a_clock_leaf():
+    labels = failed_labels(checks.judge_eco_reserve(eco_sessions(sinks=16)))
+    assert any("clock leaf room" in line and "16 + 4 sinks of at most 18" in line for line in labels), labels
+    labels = failed_labels(checks.judge_eco_reserve(eco_sessions(slew=48.0)))
+    assert any("clock leaf room" in line and "48.0 -> 75.4" in line for line in labels), labels
+
+
+def test_eco_reserve_fails_on_a_missing_session():
+    sessions = eco_sessions()
+    del sessions["cluster"]
+    assert any("no ECO reserve session for the cluster" in line
+               for line in failed_labels(checks.judge_eco_reserve(sessions)))
+
+
+def test_eco_reserve_fails_on_a_missing_spef(tmp_path):
+    missing = str(tmp_path / "missing")
+    command = [sys.executable, SCRIPT, "eco_reserve", "--out", str(tmp_path / "out"),
+               "--engine-netlist", missing + ".v", "--engine-spef", missing + ".spef", "--engine-odb", missing + ".odb",
+               "--engine-sdc", os.path.join(ROOT, "constraints", "rxe_engine.sdc"),
+               "--cluster-netlist", missing + ".v", "--cluster-spef", missing + ".spef",
+               "--cluster-odb", missing + ".odb", "--cluster-sdc", os.path.join(ROOT, "constraints", "rxe_cluster.sdc")]
+    done = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=60)
+    assert done.returncode == 1, done.stdout + done.stderr
+    assert "eco_reserve: FAIL" in done.stdout and "cannot run: missing" in done.stdout, done.stdout
+
+
 # Missing inputs
 def test_missing_database_fails_without_starting_a_tool(tmp_path):
     missing = str(tmp_path / "missing")
