@@ -940,6 +940,31 @@ The cap of 595 ps matches the neighboring packet buffer and event queue, and it 
    * - Skew across the cluster
      - 100 ps
 
+Clock window
+~~~~~~~~~~~~
+
+The skew limit across the cluster covers every flop and SRAM clock pin, the engines' inside included, so all of them
+must arrive within one window of 100 ps that closes at or before 595 ps at the slow corner. We derive the window from
+the engine outward, because the engine's own spread is fixed once the engine is routed and the top has to fit
+around it.
+
+Inside the engine the tree is built to one range for registers and SRAM clock pins alike, about 270 to 340 ps after
+the engine's clock pin at the slow corner (70 ps, inside the engine's 80 ps). The trunk brings ``clk`` to all eight
+engine clock pins within a few picoseconds of each other, at a time P after the cluster pin. The engines' sinks then
+lie between P + 270 and P + 340 ps, so P may be at most 255 ps for the window to close by 595 ps. With the trunk at
+about 225 ps the engines' sinks lie between about 495 and 565 ps, and the window is 465 to 565 ps.
+
+The top's registers are balanced to the middle of the engines' registers, P plus the engine's mean register latency
+that its views give, at the slow corner. Each column's free registers and each clock gate form a group, and a group
+is moved by delay buffers ahead of its root, first on the tree's estimated wires and again on the global route's.
+A leaf may not span more than about 40 um of the spine, since a longer leaf spreads its own registers by some tens
+of picoseconds and, worse, runs its slow and fast corners apart (its wire scales less with the corner than the
+engine's cells do). The hold checks at the engine boundary are the ones that show such a spread first.
+
+Note that the window is set at the slow corner. At the fast corner the engines' sinks move earlier by a larger share
+than the top's wire-heavy branches, so the top registers capturing from an engine come out a few tens of picoseconds
+late against it, which the flow's hold repair pays for with buffers at the event slices.
+
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 

@@ -68,3 +68,11 @@ proc report_engine_clock_arrivals {title file} {
   }
   close $report
 }
+
+# Hold repair may also use the kit's delay cells, which set_engine_dont_use bars with the other xp cells. One HB3xp67
+# or HB4xp67 gives about 30 ps at the fast corner, where a BUFx2 gives 13.
+proc repair_engine_hold {margin} {
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 40 -max_utilization 75
+  set_engine_dont_use
+}

@@ -31,11 +31,87 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -dont_use_dummy_load
 
-# SRAMs on the register tree
-# Each SRAM clock pin gets a BUFx16f of its own on the net that feeds the nearest leaf buffer of the free (ungated)
-# tree, so that it is clocked at the level of the registers around it. The buffer stands beside that net's driver and
-# drives the long wire to the macro itself. Placed at the macro, it left the wire on the branch net, and the class
-# SRAM read 403 ps at global route. Leaves behind a clock gate are never used, because the macros are read every cycle.
+# Clock wires around the macros
+# Global route holds the clock to M4 and M5, and the macros block M4, so a clock wire cannot cross a macro from east to
+# west. It runs around the end of the macro instead, which the placement estimate never sees. Distances below are
+# taken along such a path.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc row_blocked {y x1 x2} {
+  global macro_boxes
+  if {$x1 > $x2} {
+    lassign [list $x1 $x2] x2 x1
+  }
+  foreach box $macro_boxes {
+    lassign $box left bottom right top
+    if {$y > $bottom && $y < $top && $right > $x1 && $left < $x2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc inside_macro {x y} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box left bottom right top
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc wire_distance {x1 y1 x2 y2} {
+  global macro_boxes
+  set dx [expr {abs($x1 - $x2)}]
+  if {![row_blocked $y1 $x1 $x2] || ![row_blocked $y2 $x1 $x2]} {
+    return [expr {$dx + abs($y1 - $y2)}]
+  }
+  set best 1e12
+  foreach box $macro_boxes {
+    foreach y [list [expr {[lindex $box 1] - 500}] [expr {[lindex $box 3] + 500}]] {
+      if {![row_blocked $y $x1 $x2]} {
+        set best [expr {min($best, $dx + abs($y1 - $y) + abs($y - $y2))}]
+      }
+    }
+  }
+  return $best
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [pin_location $iterm]
+    }
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+proc wire_sum {x y driver loads} {
+  set sum [wire_distance {*}$driver $x $y]
+  foreach load $loads {
+    set sum [expr {$sum + [wire_distance $x $y {*}$load]}]
+  }
+  return $sum
+}
+
+proc median {values} {
+  return [lindex [lsort -integer $values] [expr {[llength $values] / 2}]]
+}
+
 proc is_clock_sink {iterm} {
   set master [[$iterm getInst] getMaster]
   if {[$master isBlock]} {
@@ -78,7 +154,8 @@ proc clock_sinks_below {net} {
   return $sinks
 }
 
-# Leaf buffers of the free tree: tree buffers that drive a register directly
+# Tree buffers below the clock pin, parents first, and the leaf buffers that drive registers
+set tree_buffers {}
 set leaf_buffers {}
 set pending [list [[$block findBTerm clk] getNet]]
 while {[llength $pending]} {
@@ -90,6 +167,10 @@ while {[llength $pending]} {
     }
     set buffer [$iterm getInst]
     set below [output_net $buffer]
+    if {$below eq "NULL"} {
+      continue
+    }
+    lappend tree_buffers $buffer
     lappend pending $below
     foreach load [$below getITerms] {
       if {[$load isInputSignal] && [is_clock_sink $load]} {
@@ -103,41 +184,135 @@ if {![llength $leaf_buffers]} {
   error "cts: no leaf buffer of the free clock tree found"
 }
 
-set sram_report [open $reports/cts_srams.txt w]
-foreach sram $srams {
-  set clock_pin [[sta::sta_to_db_inst $sram] findITerm clk]
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set nearest NULL
-  set best_distance 1e12
-  foreach buffer $leaf_buffers {
-    lassign [$buffer getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+# Buffers stranded behind a macro
+# CTS moves a tree point that falls on a macro to the nearest free site, which can be on the far side of the macro
+# from every load. Such a buffer is moved to the median of its loads when its wires detour around the macro, the move
+# saves a fifth of the wire, and its own driver reaches the new place without a detour. The last condition matters,
+# because a buffer that only shifts the detour onto its input wire gains nothing at global route.
+set tree_report [open $reports/cts_tree_moves.txt w]
+foreach buffer $tree_buffers {
+  set loads {}
+  foreach iterm [[output_net $buffer] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [pin_location $iterm]
+    }
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set driver [driver_location [[$buffer findITerm A] getNet]]
+  lassign [$buffer getLocation] x y
+  set new_x [median [lmap load $loads {lindex $load 0}]]
+  set new_y [median [lmap load $loads {lindex $load 1}]]
+  if {[inside_macro $new_x $new_y]} {
+    continue
+  }
+  set straight 0
+  foreach load $loads {
+    set straight [expr {$straight + abs($x - [lindex $load 0]) + abs($y - [lindex $load 1])}]
+  }
+  set before [wire_sum $x $y $driver $loads]
+  set after [wire_sum $new_x $new_y $driver $loads]
+  set input_straight [expr {abs([lindex $driver 0] - $new_x) + abs([lindex $driver 1] - $new_y)}]
+  set stranded [expr {$before - [wire_distance {*}$driver $x $y] > 1.2 * $straight}]
+  if {!$stranded || $after > 0.8 * $before || [wire_distance {*}$driver $new_x $new_y] > 1.3 * $input_straight + 2000} {
+    continue
+  }
+  $buffer setLocation $new_x $new_y
+  puts $tree_report [format "%-30s moved from (%.1f, %.1f) to (%.1f, %.1f) um, wire %.1f to %.1f um" [$buffer getName] \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$new_x / 1000.0}] [expr {$new_y / 1000.0}] \
+    [expr {$before / 1000.0}] [expr {$after / 1000.0}]]
+}
+
+# Leaf buffers to the nearest leaf driver
+# A leaf buffer whose driver is across a macro is fed from another driver of leaf buffers when that one is much closer
+# along the wire. Both drivers sit at the same level of the tree.
+set leaf_feeds {}
+foreach leaf $leaf_buffers {
+  set feed [[$leaf findITerm A] getNet]
+  if {[lsearch -exact $leaf_feeds $feed] < 0} {
+    lappend leaf_feeds $feed
+  }
+}
+foreach leaf $leaf_buffers {
+  set input [$leaf findITerm A]
+  set feed [$input getNet]
+  set here [pin_location $input]
+  set current [wire_distance {*}[driver_location $feed] {*}$here]
+  set nearest $feed
+  set best_distance $current
+  foreach other $leaf_feeds {
+    set distance [wire_distance {*}[driver_location $other] {*}$here]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set nearest $buffer
+      set nearest $other
     }
   }
-  set feed [[$nearest findITerm A] getNet]
-  set driver ""
-  foreach iterm [$feed getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+  if {$nearest ne $feed && $best_distance < 0.6 * $current} {
+    $input disconnect
+    $input connect $nearest
+    puts $tree_report [format "%-30s fed from %s instead of %s, %.1f um instead of %.1f um" [$leaf getName] \
+      [$nearest getName] [$feed getName] [expr {$best_distance / 1000.0}] [expr {$current / 1000.0}]]
+  }
+}
+close $tree_report
+
+set leaf_feeds [lsort -unique [lmap leaf $leaf_buffers {[$leaf findITerm A] getNet}]]
+
+# SRAMs on the register tree
+# Each SRAM clock pin gets a BUFx16f of its own beside the pin, fed from the driver of leaf buffers that is nearest
+# along the wire, so that it is clocked at the level of the leaf buffers and the long wire carries only the buffer
+# input. With the buffer beside the driver, the class SRAM read 387 ps at global route. Leaves behind a clock gate are
+# never used, because the macros are read every cycle.
+set sram_report [open $reports/cts_srams.txt w]
+set sram_feeds {}
+foreach sram $srams {
+  set sram_inst [sta::sta_to_db_inst $sram]
+  set clock_pin [$sram_inst findITerm clk]
+  lassign [pin_location $clock_pin] pin_x pin_y
+  set nearest ""
+  set best_distance 1e12
+  foreach feed $leaf_feeds {
+    set distance [wire_distance {*}[driver_location $feed] $pin_x $pin_y]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set nearest $feed
     }
   }
-  if {$driver eq ""} {
-    error "cts: no driver on [$feed getName]"
+  if {$nearest eq ""} {
+    error "cts: no leaf driver found for [get_full_name $sram]"
   }
-  lassign [$driver getLocation] driver_x driver_y
-  $clock_pin connect $feed
+
+  # The buffer stands outside the macro edge that holds the pin, clear of the pin's own row.
+  set box [$sram_inst getBBox]
+  if {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])} {
+    set buffer_x [expr {$pin_x + 1500}]
+  } else {
+    set buffer_x [expr {$pin_x - 3000}]
+  }
+  set buffer_y [expr {$pin_y - 500}]
+
+  lappend sram_feeds $nearest
+  $clock_pin connect $nearest
   set name [regsub -all {[^A-Za-z0-9]+} [get_full_name $sram] _]
-  insert_buffer -net [get_nets [$feed getName]] -load_pins [get_pins [get_full_name $sram]/clk] \
+  insert_buffer -net [get_nets [$nearest getName]] -load_pins [get_pins [get_full_name $sram]/clk] \
     -buffer_cell BUFx16f_ASAP7_75t_L \
-    -location [list [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}]] \
+    -location [list [expr {$buffer_x / 1000.0}] [expr {$buffer_y / 1000.0}]] \
     -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name
-  puts $sram_report [format "%-50s fed beside %-30s %.1f um from the clock pin" [get_full_name $sram] \
-    [$driver getName] [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / 1000.0}]]
+  puts $sram_report [format "%-50s fed from %-30s %.1f um along the wire" [get_full_name $sram] [$nearest getName] \
+    [expr {$best_distance / 1000.0}]]
 }
 close $sram_report
+
+# Leaf drivers that also feed SRAM buffers carry the long wires to the macros, so they are upsized.
+set strong_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+foreach feed [lsort -unique $sram_feeds] {
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] swapMaster $strong_buffer
+    }
+  }
+}
 
 # Clock gate balance
 # The tree builder gives the clock gates a tree of their own with fewer levels than the free registers, so gated
@@ -231,6 +406,18 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 report_latencies "gates balanced" $clock_report
 detailed_placement
+
+# Scan chains by clock leaf
+# The chains were stitched by location at placement, before the tree existed, and most hops then crossed from one
+# leaf to another, where the launch and capture clocks differ by some tens of picoseconds at the fast corner. Each
+# chain now visits its leaves one after another, with the same flops and ports.
+source $flow_dir/../scripts/scan_leaves.tcl
+set chain_ports {}
+for {set chain 0} {$chain < 4} {incr chain} {
+  lappend chain_ports scan_in\[$chain\] scan_out\[$chain\]
+}
+lassign [scan_restitch_by_leaf $chain_ports] crossings_before crossings_after
+puts "scan hops across clock leaves: $crossings_before before, $crossings_after after"
 write_db $build/clock_tree.odb
 
 # Tree as built
@@ -253,10 +440,11 @@ report_engine_slack "tree" $slack_report
 # Setup at the slow corner and hold at the fast one, both with a margin, because sign-off extracts the routed wires
 # and the cluster's flat timing read block hold a few picoseconds worse.
 set setup_margin 20
-set hold_margin 10
+# The hold margin is 5 ps: at 10 ps about 1,150 buffers went on paths that already met hold.
+set hold_margin 5
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -max_utilization 75
+repair_engine_hold $hold_margin
 detailed_placement
 estimate_parasitics -placement
 report_engine_slack "func repaired" $slack_report
@@ -269,7 +457,7 @@ foreach mode {shift capture} {
   unset_case_analysis [get_ports scan_en]
   estimate_parasitics -placement
   report_engine_slack "$mode, before hold repair" $slack_report
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -max_utilization 75
+  repair_engine_hold $hold_margin
 }
 detailed_placement
 check_placement -verbose

@@ -46,10 +46,12 @@ report_engine_clock_arrivals "global route" $clock_report
 # Repair on the routed estimate
 # The cells are legalized afterwards, and the detailed route stage reports timing on its own route before it starts.
 set setup_margin 15
-set hold_margin 10
-repair_design
+set hold_margin 5
+# Extracted wires read slews up to 16 ps over the limit on two result FIFO nets that were clean here, so slews are
+# repaired with a margin.
+repair_design -slew_margin 25
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -max_utilization 75
+repair_engine_hold $hold_margin
 
 # Hold in the test modes, with the scan enable free as at the clock tree
 foreach mode {shift capture} {
@@ -57,7 +59,7 @@ foreach mode {shift capture} {
   unset_case_analysis [get_ports scan_en]
   estimate_parasitics -global_routing
   report_engine_slack "$mode, before hold repair" $slack_report
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -max_utilization 75
+  repair_engine_hold $hold_margin
 }
 read_engine_sdc func
 detailed_placement

@@ -7,10 +7,11 @@ set reports $build/reports
 
 read_db $build/global_route.odb
 
-# Global route of the repaired netlist, without timing views and stopping on any overflow, for the guides
+# Global route of the repaired netlist, without timing views and stopping on any overflow, for the guides. Ten
+# congestion rounds once left three nets running across the head macros on M4 (GRT-0116), and thirty cleared them.
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.15
-global_route -congestion_iterations 10 -verbose -congestion_report_file $reports/route_congestion.rpt
+global_route -congestion_iterations 30 -verbose -congestion_report_file $reports/route_congestion.rpt
 
 # Timing on the global route
 # Detailed routing starts only with setup and hold met within a few picoseconds in the functional mode.
@@ -31,7 +32,7 @@ report_engine_clock_arrivals "global route" $clock_report
 # The fresh route leaves a few scan paths among the configuration registers short of hold. They are mended here,
 # and the buffers are legalized and routed incrementally.
 set_engine_dont_use
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -max_utilization 75
+repair_engine_hold 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
