@@ -10,11 +10,13 @@ mode = "func"
 variant = "base"
 # The landing checks judge the placed database with -D layout=placed
 layout = "final"
+# Another build of the engine is judged with -D build=FOLDER
+build = "build/rxe_engine"
 
 [files]
-synth = "build/rxe_engine/synth.v"
-odb = "build/rxe_engine/$layout.odb"
-gds = "build/rxe_engine/final.gds"
+synth = "$build/synth.v"
+odb = "$build/$layout.odb"
+gds = "$build/final.gds"
 
 # SRAMs, with the project's own models
 [[macro]]
