@@ -182,3 +182,28 @@ proc balance_groups {root_groups gate_groups target parasitics {rounds 20}} {
     }
     return [list $added $removed]
 }
+
+# Stops the stage when a trunk net runs less than three quarters of its guides on M6 and M7. The rest are the
+# via stacks down to its pins, about 4 um a pin.
+proc check_trunk_layers {} {
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
+            continue
+        }
+        set total 0.0
+        set top 0.0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set length [expr {max([$box dx], [$box dy]) / 1000.0}]
+            set total [expr {$total + $length}]
+            if {[[$guide getLayer] getName] in {M6 M7}} {
+                set top [expr {$top + $length}]
+            }
+        }
+        if {$total > 20.0 && $top < 0.75 * $total} {
+            error [format "trunk net %s runs %.0f of %.0f um of its guides on M6 and M7" [$net getName] $top $total]
+        }
+        puts [format "trunk net %s: %.0f of %.0f um of guides on M6 and M7" [$net getName] $top $total]
+    }
+}

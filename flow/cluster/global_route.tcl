@@ -33,6 +33,14 @@ set pin_arrival [mean [lmap engine [engines] {get_property [get_pins [$engine ge
 set target [expr {$pin_arrival + [dict get $engine_latency SS]}]
 lassign [balance_groups {*}[clock_groups] $target global_routing 6] added removed
 puts [format "clock balance at global route to %.1f ps: %d delay buffers added, %d taken out" $target $added $removed]
+
+# The balance's incremental routes give every net they touch the signal layers, so a trunk net that gained or lost a
+# delay buffer ran on M2 and M4 (167 um, 76 ps later at the engine pins once extracted). The design is routed again
+# in full, which puts the trunk back on M6 and M7.
+global_route -congestion_iterations 30 -verbose \
+    -congestion_report_file $reports/5_1_global_route_congestion_balanced.rpt
+estimate_parasitics -global_routing
+check_trunk_layers
 report_clock_arrivals [format "global route, balanced to %.1f ps (+%d -%d delay buffers)" $target $added $removed] \
     $clock_report
 report_slack "global route, clock balanced" $slack_report
@@ -75,4 +83,5 @@ global_connect
 estimate_parasitics -global_routing
 report_slack "capture, legalized" $slack_report
 
+check_trunk_layers
 save_stage 5_1_global_route
