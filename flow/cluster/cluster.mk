@@ -154,3 +154,9 @@ $(CLUSTER_BUILD)/reports/3_place.png: $(CLUSTER_BUILD)/3_place.odb $(CLUSTER_FLO
 	echo 'read_db $(CLUSTER_BUILD)/3_place.odb; write_def $(CLUSTER_BUILD)/3_place.def' > $(CLUSTER_BUILD)/write_def.tcl
 	openroad -no_init -exit $(CLUSTER_BUILD)/write_def.tcl > $(CLUSTER_BUILD)/logs/write_def.log 2>&1
 	QT_QPA_PLATFORM=offscreen klayout -z -rd def=$(CLUSTER_BUILD)/3_place.def -rd engine_lef=$(ENGINE_LEF) -rd png=$@ -r $(CLUSTER_FLOW)/picture.py
+
+# Cell area and groups along the spine, for any stage's database (SPINE_STAGE=5_1_global_route, say)
+.PHONY: cluster-spine-map
+SPINE_STAGE ?= 3_place
+cluster-spine-map:
+	$(CLUSTER_ENV) SPINE_STAGE=$(SPINE_STAGE) openroad -exit -no_init $(CLUSTER_FLOW)/spine_map.tcl
