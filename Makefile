@@ -9,6 +9,7 @@ include flow/cluster/bumps.mk
 include checks/checks.mk
 include checks/sim.mk
 include flow/handoff/handoff.mk
+include eco/eco.mk
 
 .PHONY: all test cases bench early check-floorplan signoff
 
