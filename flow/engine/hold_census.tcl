@@ -145,7 +145,7 @@ if {$stage eq "before"} {
 set hold_buffers [dict create]
 set numbers {}
 foreach inst [$block getInsts] {
-  if {[regexp {(^|/)hold(\d+)$} [$inst getName] -> parent number] && [string match BUF* [[$inst getMaster] getName]]} {
+  if {[regexp {(^|/)hold(\d+)$} [$inst getName] -> parent number] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
     dict set hold_buffers [$inst getName] $inst
     lappend numbers $number
   }
