@@ -1145,3 +1145,10 @@ backref           Back-references after a one-byte separator, every tail state a
 
 The throughput figure is the number of bytes taken on ``s_axis`` per cycle over the window in which every engine holds
 input. Its goal of 7.84 is 98% of 8, which allows for swaps and for the ends of the window.
+
+The revisions keep the same twelve runs and add their cases to two of them. In ECO 1 the counters run also sets and
+clears ``OPEN`` on every counter of every engine, with a lower bound of 0, lower equal to upper, runs of 253 to 300
+bytes with the bit clear and set, held counts saved and restored across swaps, and the bit changed while an engine is
+halted. In ECO 2 the backpressure run adds six stalls whose drains a monitor in the testbench checks grant by grant:
+result FIFOs of 11, 12 and 13 events, several urgent engines in turn, an engine that stops being urgent as it is
+served, every engine urgent, and urgent and plain engines under random ``m_evt_ready``.

@@ -99,6 +99,36 @@ SRAMs' typical-only view with a 10% derate, so its slacks are estimates.
      - 79 router markers after 11 passes, in the spine at x 243 to 271 um
      - 18 output registers moved
      - `Cluster clock trunk, routing and sign-off <cluster_route.rst>`_
+   * - third pass, clock balance at global route (commit 3f97c74)
+     - cluster
+     - final database and GDS
+     - -54.0 (extracted, flow), -74.1 (sign-off, capture)
+     - \-
+     - +3.7 (extracted, FF)
+     - 0
+     - 0 router markers after 8 passes
+     - 13,275 synthesized top cells
+     - `Cluster spine and clock balance <cluster_route_third.rst>`_
+   * - fourth pass, full route after the balance (commit a653c3f)
+     - cluster
+     - final database and GDS
+     - -18.4 (extracted, flow)
+     - \-
+     - +4.6 (extracted, FF)
+     - 0
+     - 0 router markers after 12 passes
+     - 13,275 synthesized top cells
+     - `Cluster spine and clock balance <cluster_route_third.rst>`_
+   * - third pass, leaf-ordered chains and SRAM clocks (commit 21da2a7)
+     - engine
+     - global route, then detailed route
+     - +28.8 (global route)
+     - 0
+     - +5.0 (global route)
+     - 0
+     - see the record
+     - 1,157 hold buffers at global route (6,821 before)
+     - `Engine hold buffers and SRAM clock pins <engine_hold_clock.rst>`_
 
 Other records: `Engine size against the tail state count <engine_tail_states.rst>`_,
 `Testbench, mutants and coverage <bench.rst>`_, `Sign-off on the placed databases <cluster_signoff_placed.rst>`_ and

@@ -1,4 +1,19 @@
 name,figure,value
+rxe_cluster,bench_bytes_per_cycle,7.99
+rxe_cluster,bench_cycles,12271
+rxe_cluster,cell_area_um2,2880.06
+rxe_cluster,core_area_um2,168907
+rxe_cluster,die_area_um2,169224
+rxe_cluster,excepted_endpoints,538
+rxe_cluster,exceptions,14
+rxe_cluster,hold_slack_ns,0.005785
+rxe_cluster,max_delays_ns,1.25
+rxe_cluster,period_ns,1.25
+rxe_cluster,power_mw,257.287
+rxe_cluster,setup_slack_ns,-0.064321
+rxe_cluster,synth_cells,13275
+rxe_cluster,timed_endpoints,25871
+rxe_cluster,wire_length_um,388427
 rxe_engine,bench_bytes_per_cycle,7.99
 rxe_engine,bench_cycles,12271
 rxe_engine,cell_area_um2,4429.23
