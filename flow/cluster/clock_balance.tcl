@@ -302,3 +302,117 @@ proc split_wide_leaves {max_span} {
     }
     return $copies
 }
+
+# Leaf drivers that legalization pushed away from their registers
+# Where the registers fill their rows, as in the west strip beside the APB pins, the legalizer put a leaf's buffer
+# 40 um from its 21 registers, which then read 98 ps of clock slew at SS. Such a buffer is set FIRM on the free site
+# nearest its loads' centre, and the next legalization moves the ordinary cells out of its way.
+proc pull_leaf_drivers {max_distance} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set blockers {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
+            lappend blockers [$inst getBBox]
+        }
+    }
+    set pulled {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+            continue
+        }
+        set buffer [$driver getInst]
+        if {[$buffer getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} {
+                continue
+            }
+            if {![regexp {^(SDFH|DFF|ICG)} [[[$pin getInst] getMaster] getName]]} {
+                set xs {}
+                break
+            }
+            lassign [$pin getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {![llength $xs]} {
+            continue
+        }
+        set centre_x [expr {round([mean $xs])}]
+        set centre_y [expr {round([mean $ys])}]
+        set box [$buffer getBBox]
+        set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($driver_x - $centre_x) + abs($driver_y - $centre_y) <= $max_distance * $dbu} {
+            continue
+        }
+        set site [leaf_driver_site $block $buffer $centre_x $centre_y $blockers]
+        if {![llength $site]} {
+            puts "clock: no free site near the loads of [$net getName] for [$buffer getName]"
+            continue
+        }
+        lassign $site x y orient
+        $buffer setOrient $orient
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus FIRM
+        lappend blockers [$buffer getBBox]
+        lappend pulled [format "%s %.1f um" [$buffer getName] \
+            [expr {(abs($driver_x - $centre_x) + abs($driver_y - $centre_y)) / double($dbu)}]]
+    }
+    return $pulled
+}
+
+# The row site nearest a point where a cell overlaps no fixed or firm cell, within about 2 um
+proc leaf_driver_site {block inst x y blockers} {
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set near {}
+    foreach box $blockers {
+        if {[$box xMax] > $x - 5000 && [$box xMin] < $x + 5000 && [$box yMax] > $y - 5000 && [$box yMin] < $y + 5000} {
+            lappend near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set best {}
+    set best_distance {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set row_y [$row_box yMin]
+        if {abs($row_y - $y) > 2200 || [$row_box xMin] > $x + 2200 || [$row_box xMax] < $x - 2200} {
+            continue
+        }
+        set site_width [[$row getSite] getWidth]
+        set origin_x [lindex [$row getOrigin] 0]
+        set centre [expr {$origin_x + round(double($x - $width / 2 - $origin_x) / $site_width) * $site_width}]
+        for {set step -40} {$step <= 40} {incr step} {
+            set left [expr {$centre + $step * $site_width}]
+            if {$left < [$row_box xMin] || $left + $width > [$row_box xMax]} {
+                continue
+            }
+            set free 1
+            foreach box $near {
+                lassign $box x1 y1 x2 y2
+                if {$left < $x2 && $left + $width > $x1 && $row_y < $y2 && $row_y + $height > $y1} {
+                    set free 0
+                    break
+                }
+            }
+            if {!$free} {
+                continue
+            }
+            set distance [expr {abs($left + $width / 2 - $x) + abs($row_y + $height / 2 - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best [list $left $row_y [$row getOrient]]
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}

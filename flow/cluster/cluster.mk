@@ -54,7 +54,8 @@ cluster_inputs_cts := $(CLUSTER_BUILD)/hash/place $(CLUSTER_COMMON) $(CLUSTER_FL
                       constraints/rxe_cluster_reserve.sdc flow/scripts/scan_leaves.tcl flow/scripts/scan_order.py \
                       $(CLUSTER_FLOW)/scan_order.tcl
 cluster_inputs_global_route := $(CLUSTER_BUILD)/hash/cts $(CLUSTER_COMMON) $(CLUSTER_FLOW)/global_route.tcl $(CLUSTER_FLOW)/clock_balance.tcl $(ENGINE_LATENCY) \
-                               $(CLUSTER_FLOW)/global_route_nets.tcl constraints/rxe_cluster_reserve.sdc
+                               $(CLUSTER_FLOW)/global_route_nets.tcl $(CLUSTER_FLOW)/trunk_route.tcl \
+                               constraints/rxe_cluster_reserve.sdc
 cluster_inputs_route := $(CLUSTER_BUILD)/hash/global_route $(CLUSTER_COMMON) $(CLUSTER_FLOW)/route.tcl
 cluster_inputs_final := $(CLUSTER_BUILD)/hash/route $(CLUSTER_COMMON) $(CLUSTER_FLOW)/finish.tcl $(ENGINE_LATENCY)
 cluster_inputs_gds := $(CLUSTER_BUILD)/hash/final $(wildcard $(ENGINE_GDS)) $(CLUSTER_FLOW)/merge_engine_gds.py

@@ -223,6 +223,14 @@ clock_tree_synthesis \
 # clock slew at the slow corner. Each is split until it spans at most 40 um.
 puts "wide clock leaves split: [split_wide_leaves 40.0]"
 detailed_placement
+set pulled_drivers [pull_leaf_drivers 10.0]
+puts "leaf drivers set beside their loads: [llength $pulled_drivers]"
+foreach line $pulled_drivers {
+    puts "  $line"
+}
+if {[llength $pulled_drivers]} {
+    detailed_placement
+}
 
 # Scan chains by clock leaf
 # The chains were stitched at placement by clock gate and location, before the leaves existed. Each is ordered

@@ -1,11 +1,12 @@
 # Global route on M2 to M7, then setup and hold repair on its parasitics in every mode
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] trunk_route.tcl]
 set ::clock_tree_built 1
 
-# Global route, stopping on any overflow, in a session of its own. The trunk is routed there first, and this session
-# reads every net's route back from the saved guides. Repair then routes the nets that it changes incrementally, and
-# the detailed router follows the guides saved with this stage.
+# Global route, stopping on any overflow, in a session of its own. The trunk is routed there first and alone, and
+# this session keeps its saved guides. Repair then routes the nets that it changes incrementally, and the detailed
+# router follows the guides saved with this stage.
 exec -ignorestderr openroad -exit -no_init -threads [sta::thread_count] -log $build/logs/5_1_global_route_nets.log \
     [file join [file dirname [info script]] global_route_nets.tcl] >@ stdout
 open_stage 5_1_global_route_nets
@@ -14,6 +15,11 @@ set reports $build/reports
 set slack_report $reports/5_1_global_route_slack.txt
 set clock_report $reports/5_1_global_route_clock.txt
 file delete $slack_report $clock_report
+
+# The other nets are routed again here. The global router of a new session holds no route, so repair's incremental
+# routes took their nets through gcells that were already full, and detailed routing began with 35,855 markers,
+# against 13,483 on the same database once this session had routed every net.
+route_around_trunk [trunk_nets] $reports/5_1_global_route_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 read_constraints func

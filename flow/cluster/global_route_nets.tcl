@@ -1,5 +1,6 @@
 # Global route of the tree stage's database, the clock trunk first and alone, then every other net around it
 source [file join [file dirname [info script]] views.tcl]
+source [file join [file dirname [info script]] trunk_route.tcl]
 set ::clock_tree_built 1
 open_stage 4_cts
 
@@ -33,37 +34,16 @@ if {![llength $trunk_nets]} {
 # Trunk
 # Routed with the others, the trunk lost its tracks in the spine's negotiation and zigzagged between M6 rows on M7
 # (288 um of guides for a net of 144 um), which put the engine pins 60 to 75 ps later at this stage's estimate.
-# Routed alone it runs straight, and its M6 and M7 guides are then blocked for the other nets.
+# Routed alone it runs straight.
 foreach net $trunk_nets {
     ::grt::add_net_to_route $net
 }
 global_route -congestion_iterations 30
-set obstructions {}
-foreach net $trunk_nets {
-    foreach guide [$net getGuides] {
-        set layer [$guide getLayer]
-        if {[$layer getName] in {M6 M7}} {
-            set box [$guide getBox]
-            lappend obstructions [odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] \
-                [$box yMax]]
-        }
-    }
-}
 
-# Every other net, stopping on any overflow. The trunk nets are marked special meanwhile, so that the router
-# keeps their guides.
-foreach net $trunk_nets {
-    $net setSpecial
-}
+# Every other net, stopping on any overflow
 foreach net $other_nets {
     ::grt::add_net_to_route $net
 }
-global_route -congestion_iterations 30 -verbose -congestion_report_file $reports/5_1_global_route_congestion.rpt
-foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-}
-foreach net $trunk_nets {
-    $net clearSpecial
-}
+route_around_trunk $trunk_nets $reports/5_1_global_route_congestion.rpt
 
 save_stage 5_1_global_route_nets
