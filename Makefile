@@ -9,9 +9,9 @@ include flow/cluster/bumps.mk
 include checks/checks.mk
 include checks/feed_drop.mk
 include checks/sim.mk
-include flow/handoff/handoff.mk
 include eco/eco.mk
 include flow/eco/eco_flow.mk
+include flow/handoff/handoff.mk
 
 .PHONY: all test cases bench early check-floorplan signoff
 

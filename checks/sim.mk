@@ -1,7 +1,7 @@
 # Scan shift and four-state reset simulations in Icarus, on the final netlists by default. Included from the
 # project's Makefile and run from the project root.
 
-SIM_BUILD := build/checks_sim
+SIM_BUILD ?= build/checks_sim
 SIM_ENGINE_NETLIST ?= build/rxe_engine/final.v
 SIM_CLUSTER_NETLIST ?= build/rxe_cluster/final.v
 SIM_TIMEOUT ?= 7200

@@ -68,29 +68,30 @@ cluster's ``clk`` pin with theirs. All port budgets count from the mean register
      - Measured
    * - ``clk`` pin to the latest register or SRAM clock pin
      - 595 ps
-     - 683.6 ps (top register, flat timing with the 5% derate)
+     - 658.0 ps (engine 2's configuration registers, flat timing with the 5% derate)
    * - ``clk`` pin to each engine's clock pin
      - 245 ps
-     - 287.8 to 300.3 ps
+     - 255.7 to 280.7 ps
    * - Engine clock pin to any register or SRAM clock pin
      - 350 ps
-     - 361.4 ps at the class SRAM, 267.6 ps at the earliest register
+     - 318.5 ps
    * - Skew within an engine
      - 80 ps
-     - 93.8 ps with the SRAM pins
+     - 75.6 ps with the SRAM pins
    * - Skew across the cluster
      - 100 ps
-     - 168.6 ps (515.0 to 683.6 ps)
-   * - Mean register arrival, the reference of the port budgets
+     - 104.6 ps (553.4 to 658.0 ps)
+   * - Mean arrival at the top's registers
      - none
-     - 548.8 ps at the top's registers
+     - 510.0 ps (middle of early and late, without derate)
    * - ``pclk`` pin to any register
      - none
      - about 100 ps (global route)
 
-The measured figures come from the cluster flow of commit a653c3f with the engine flow of commit f75c660, read on the
-extracted final database by the project's own checks. Every figure that includes an SRAM rests on its typical-only
-view, so all of them are estimates. The targets are not met yet; the cluster's sign-off record lists the causes.
+The measured figures come from the cluster's seventh pass around the signed-off engine, read on the extracted final
+databases by the project's own checks and the final stage's clock report. Every figure that includes an SRAM rests on
+its typical-only view, so all of them are estimates. The cluster's insertion and skew are over their targets by 63 ps
+and 4.6 ps, because the trunk reaches the engines later than planned.
 
 Resets
 ------
@@ -269,56 +270,50 @@ period_ps      Clock period of that mode
 outside_ps     Budget of the top outside the engine, taken from the engine's written SDC of that mode
 =============  ==============================================================================================
 
-The rows follow the database's order, so sort by ``x_um`` to read the order along the edge. ``make handoff-cluster``
-writes the table together with the other views. On final databases that are already built it can be written by hand,
-as long as ``make handoff-engine`` has written the engine's SDCs:
-
-.. code-block:: sh
-
-   HANDOFF_OUT=build/handoff/engine_pins.raw.csv CLUSTER_DB=build/rxe_cluster/final.odb \
-     openroad -no_init -exit flow/handoff/engine_pins.tcl
-   python3 flow/handoff/engine_budgets.py --pins build/handoff/engine_pins.raw.csv \
-     --func-sdc build/handoff/rxe_engine/rxe_engine_func.sdc \
-     --shift-sdc build/handoff/rxe_engine/rxe_engine_shift.sdc \
-     --out build/handoff/rxe_cluster/engine_pins.csv
-
-``engine_budgets.py`` stops with an error when a pin has no budget in the SDC.
+The rows follow the database's order, so sort by ``x_um`` to read the order along the edge. ``make handoff``
+writes the table of each revision together with its other views. ``engine_budgets.py`` stops with an error when a pin
+has no budget in the SDC.
 
 Hand-off views
 --------------
 
-``make handoff`` (also the default goal) builds both levels to their final databases and GDS and writes the views
-below. The steps themselves take seconds, and every file is written again on each call. Logs go to
-``build/handoff/logs``.
+``make handoff`` (also the default goal) builds both levels of the base and of both revisions to their final
+databases and GDS and writes the views below into ``build/handoff/REVISION``, where ``REVISION`` is ``base``,
+``eco1`` or ``eco2`` (``make handoff-eco1`` writes one of them). The steps themselves take seconds, and every file is
+written again on each call. Logs go to ``build/handoff/REVISION/logs``.
 
 .. list-table::
    :header-rows: 1
    :widths: 36 34 30
 
-   * - File
+   * - File in ``build/handoff/REVISION``
      - Contents
      - Written by
-   * - ``build/handoff/rxe_engine/rxe_engine.gds``, ``.v``, ``.spef``
+   * - ``rxe_engine/rxe_engine.gds``, ``.v``, ``.spef``
      - The engine's layout, netlist and parasitics
      - Copied from the engine's final database
-   * - ``build/handoff/rxe_engine/rxe_engine.lef``, ``rxe_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - Abstract and timing views
-     - The engine flow's views step
-   * - ``build/handoff/rxe_engine/rxe_engine_func.sdc``, ``_capture.sdc``, ``_shift.sdc``
+   * - ``rxe_engine/rxe_engine.lef``, ``rxe_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Abstract and timing views, each corner written in a session of its own
+     - ``flow/engine/views.tcl``
+   * - ``rxe_engine/rxe_engine_func.sdc``, ``_capture.sdc``, ``_shift.sdc``
      - One self-contained SDC a mode
      - ``flow/handoff/engine_sdc.tcl``
-   * - ``build/handoff/rxe_cluster/rxe_cluster.gds``, ``.v``, ``.spef``
+   * - ``rxe_cluster/rxe_cluster.gds``, ``.v``, ``.spef``
      - The cluster's layout with the engines merged in, its netlist and parasitics
      - Copied from the cluster's final database
-   * - ``build/handoff/rxe_cluster/rxe_cluster.lef``, ``rxe_cluster_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - Abstract and timing views
+   * - ``rxe_cluster/rxe_cluster.lef``, ``rxe_cluster_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Abstract and timing views, each corner written in a session of its own
      - ``flow/handoff/cluster_views.tcl``
-   * - ``build/handoff/rxe_cluster/rxe_cluster_func.sdc``, ``_capture.sdc``, ``_shift.sdc``
+   * - ``rxe_cluster/rxe_cluster_func.sdc``, ``_capture.sdc``, ``_shift.sdc``
      - One self-contained SDC a mode
      - ``flow/handoff/cluster_sdc.tcl``
-   * - ``build/handoff/rxe_cluster/engine_pins.csv``
+   * - ``rxe_cluster/engine_pins.csv``
      - Each engine's pin order and budgets
      - ``flow/handoff/engine_pins.tcl`` and ``flow/handoff/engine_budgets.py``
+
+The kit has one set of extraction rules, so one SPEF serves every corner of a level. ``eco1`` keeps the base top's
+netlist and parasitics and carries the revised engine in its GDS and views. ``eco2`` has the revised top around
+``eco1``'s engine.
 
 The cluster's Liberty views are written with ideal drivers on the inputs, so the chip's own drivers are counted once,
 in its timing. The SRAMs have only a typical timing view, so every view that times through an engine is an estimate.
@@ -362,12 +357,13 @@ renewed as well.
 Open points
 -----------
 
-- The top's static drop and the cluster's power have not been measured, so the rail's 3% is not yet shown.
-- The cluster's insertion figures come from a pass whose trunk nets lacked parasitics. Its skew of 174.7 ps and the
-  engine's 361.4 ps at the class SRAM are over their targets, and in the second pass the latest top register read
-  668.3 ps at global route, which has not been traced.
-- The mean register arrival, the figure that places the port budgets, and the ``pclk`` insertion are still to be
-  measured.
+- The top's drop run feeds each engine's current in at its centre line and reads 3.95% (VDD) and 3.61% (VSS). With the
+  current spread over the engines' straps, the project's own solve reads 0.97% and 1.71% at the worst feed point, so
+  the top's share of 2% holds only by that check.
+- In the test modes, ``rst_n`` must reach the core reset's copy on ``pclk`` 27.3 ps sooner than the layout allows at
+  the slow corner, within its 5% input budget. The tester can drive ``rst_n`` that much earlier, or hold it for a
+  ``pclk`` cycle more before the capture clocks start.
+- One net inside the top (``net4899``) reads 460.6 ps of transition against 320 ps at the slow corner.
+- The engines' clock pins see ``clk`` 255.7 to 280.7 ps after the pin, over the 245 ps that the plan gave them.
 - The bump pattern is our assumption of the chip's array, not the chip's own bump map.
-- ``make handoff`` writes the base revision only. The ECO revisions' views have no make target yet.
-- No level is signed off (see the open items in ``signoff/pending``).
+- Change order 2 has no routed database yet, so ``make handoff-eco2`` has nothing to copy.

@@ -78,3 +78,72 @@ its incremental routes.
    * - detailed route, markers after passes 1 and 2
      - 35,855 and 24,708
      - 13,714 and 3,330
+
+Routed, and the closure rounds
+------------------------------
+
+Detailed routing then converged as the fourth pass had (13,714, 3,330 and on to 0 markers in 13 passes, 44 minutes).
+On the extracted wires the final stage read setup -13.0 ps at SS in func (``m_evt_ready`` into the arbiter's output
+gate), hold -22.5 ps at FF on scan hops between the slices (7 endpoints), 7 pins over the 320 ps transition limit,
+and -32.2 ps in capture and shift on the test-mode ``rst_n`` into the core reset's copy on ``pclk``. A sign-off run on
+that database agreed with each figure, and found DRC, LVS, routing, clocks, levels and the rest clean.
+
+The final stage now ends with closure rounds (``flow/cluster/closure_edits.tcl`` through ``flow/eco/route_round.tcl``,
+the engine's ECO round at the cluster's level): buffers halfway along nets whose loads read over 290 ps, drive
+strength swaps on the worst path in each mode, a copy of a far driver beside its endpoint, and delay cells in front of
+each endpoint under 5 ps of hold. Each round places its cells with every other cell locked and routes only the
+changed nets and those over the new cells, while every other net keeps its wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt on the test-mode ``rst_n`` path (capture and shift, SS)
+     - Result once extracted
+   * - Repair at global route in the test modes, 20 ps setup margin
+     - +144.7 ps at global route, -32.2 ps extracted: the reset tree's first inverter stood 50 um east of the copy
+   * - Closure, the first far driver from the path's start copied beside its load (a buffer 104 um upstream)
+     - -87.4 ps: the long wire moved onto the weak AO21 of the test mux
+   * - Closure, the endpoint's own driver copied beside the endpoint
+     - -14.4 ps (sign-off), with func setup +10.6 ps and hold +1.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, SS setup and FF hold
+     - Routed
+     - Closure round 1
+     - Round 2 (kept)
+     - Round 3 (not kept)
+   * - func
+     - -13.0 / -22.5 ps
+     - +10.6 / +1.3 ps
+     - +10.8 / +4.7 ps
+     - -7.0 / +5.2 ps
+   * - capture and shift (test-mode ``rst_n``)
+     - -32.2 ps
+     - -14.4 ps
+     - -27.3 ps
+     - -24.7 ps (flow's reading)
+   * - pins over 320 ps
+     - 7 (352.8 ps)
+     - 8 (419.9 ps)
+     - 1 (460.6 ps at ``place4899/A``)
+     - \-
+   * - cells added, nets routed
+     - \-
+     - 61 cells, 609 nets
+     - 26 cells, 259 nets
+     - 9 cells, 106 nets
+
+Each round also routes afresh every held net with M2 within 0.2 um of a new cell (``ECO_CLEAR_MARGIN``), since in the
+spine most sites lie under such wires and a new cell would find no pin access. Those nets move, and some grow: the
+second round laid ``net4899`` 1.7 times longer, which is the one pin left over the transition limit. A third round
+buffered it but left a new setup miss in func, so the flow keeps two rounds. A round that holds the cleared nets to
+their old layers and length would serve better and has not been written.
+
+The sign-off run on the kept database (``signoff run signoff/rxe_cluster.toml --record``) is in ``runs/signoff.csv``.
+The top's drop run still feeds each engine's current in at its centre line (3.95% VDD, 3.61% VSS as run), and the own
+check ``make check-feed-drop`` on that run reads 0.97% VDD and 1.71% VSS at the worst feed point with the engines'
+current spread over their straps.
+
+.. image:: images/cluster_final.png

@@ -67,3 +67,22 @@ settings, finds the registers whose fan-in changed and copies their cones into t
 The counters keep positive slack after the change, but the count paths fall well under the 100 ps that the
 specification's ECO reserve set aside for this change: the patch's saturation mux sits after the base compare on
 the count path. The revision's full sign-off, its cluster and change order 2 have not been run.
+
+The revision's full sign-off
+----------------------------
+
+The first full sign-off of the revision failed routing and LVS on two shorts that the route round's own router had not
+reported: a VIA23 of ``net1040`` (the new write-data net of the OPEN flops) left on the M2 wire of the held net
+``u_tail_array/_01404_``, and a via of ``u_config/_00844_`` beside it. The rest of the run passed.
+
+.. code-block:: text
+
+   fail rules/Short/M2: net1040 and u_tail_array/_01404_ at 74.124 56.817 um
+   fail shorts: u_config/_00844_ to u_tail_array/_01404_ on V2 at 74.241 56.817 um
+
+Why the router placed the via without a marker of its own was not found. The ECO stage now asks the sign-off's routing
+check about each revision's database after its rounds, and a last round routes the nets of its markers again
+(``flow/eco/mend_round.sh``). On this revision that round rerouted the three nets in 3.4 minutes, and the check then
+passed. The revision built again by ``make eco1-engine`` with the mend round reads SIGNOFF PASS with 29 checks
+(``signoff run signoff/rxe_engine_eco1.toml --record``): setup +17.1 ps at SS, hold +2.5 ps at FF, 175 cells added,
+374 nets rerouted and 28,880 held nets unchanged.

@@ -169,6 +169,26 @@ SRAMs' typical-only view with a 10% derate, so its slacks are estimates.
      - 0 router markers
      - 175 cells added (limit 300)
      - `Route round and change order 1 on the routed engine <eco1_engine.rst>`_
+   * - seventh pass, leaf drivers, repair session routes around the trunk, closure rounds
+     - cluster
+     - final database, sign-off
+     - +10.8 (func); -27.3 (test-mode rst_n)
+     - -27.3
+     - +4.7
+     - 0
+     - 0 router markers, DRC and LVS clean
+     - 1 pin over 320 ps
+     - `Cluster, seventh pass <cluster_route_seventh.rst>`_
+   * - change order 1 with the mend round, full sign-off
+     - engine, ECO 1
+     - final database, sign-off
+     - +17.1
+     - 0
+     - +2.5
+     - 0
+     - 0 router markers, SIGNOFF PASS
+     - 175 cells added (limit 300)
+     - `Closure record <closure.rst>`_
 
 Other records: `Engine size against the tail state count <engine_tail_states.rst>`_,
 `Testbench, mutants and coverage <bench.rst>`_, `Sign-off on the placed databases <cluster_signoff_placed.rst>`_ and

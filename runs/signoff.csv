@@ -1,19 +1,19 @@
 name,figure,value
 rxe_cluster,bench_bytes_per_cycle,7.99
 rxe_cluster,bench_cycles,12271
-rxe_cluster,cell_area_um2,2880.06
+rxe_cluster,cell_area_um2,2781.95
 rxe_cluster,core_area_um2,168907
 rxe_cluster,die_area_um2,169224
 rxe_cluster,excepted_endpoints,538
 rxe_cluster,exceptions,14
-rxe_cluster,hold_slack_ns,0.005785
+rxe_cluster,hold_slack_ns,0.00473
 rxe_cluster,max_delays_ns,1.25
 rxe_cluster,period_ns,1.25
-rxe_cluster,power_mw,257.287
-rxe_cluster,setup_slack_ns,-0.064321
+rxe_cluster,power_mw,256.209
+rxe_cluster,setup_slack_ns,-0.027261
 rxe_cluster,synth_cells,13275
-rxe_cluster,timed_endpoints,25871
-rxe_cluster,wire_length_um,388427
+rxe_cluster,timed_endpoints,25958
+rxe_cluster,wire_length_um,387222
 rxe_engine,bench_bytes_per_cycle,7.99
 rxe_engine,bench_cycles,12271
 rxe_engine,cell_area_um2,4131.35
@@ -28,3 +28,17 @@ rxe_engine,setup_slack_ns,0.016737
 rxe_engine,synth_cells,26014
 rxe_engine,timed_endpoints,33309
 rxe_engine,wire_length_um,200104
+rxe_engine-eco1,bench_bytes_per_cycle,7.99
+rxe_engine-eco1,bench_cycles,12271
+rxe_engine-eco1,cell_area_um2,4148.86
+rxe_engine-eco1,core_area_um2,17595.3
+rxe_engine-eco1,die_area_um2,18176.4
+rxe_engine-eco1,excepted_endpoints,0
+rxe_engine-eco1,exceptions,1
+rxe_engine-eco1,hold_slack_ns,0.002492
+rxe_engine-eco1,period_ns,1.25
+rxe_engine-eco1,power_mw,31.6072
+rxe_engine-eco1,setup_slack_ns,0.017094
+rxe_engine-eco1,synth_cells,25890
+rxe_engine-eco1,timed_endpoints,33333
+rxe_engine-eco1,wire_length_um,203722

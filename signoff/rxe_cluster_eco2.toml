@@ -7,9 +7,9 @@ design = "build/eco2/rxe_cluster.json"
 
 [vars]
 variant = "eco2"
-# The engine's views of the same revision
-engine_views = "build/eco_flow/eco2/views"
-engine_gds = "build/eco_flow/eco2/final.gds"
+# Change order 2 leaves the engine as change order 1 made it, so the revision's engine is revision 1's
+engine_views = "build/eco_flow/eco1/views"
+engine_gds = "build/eco_flow/eco1/final.gds"
 
 # Ports that the specification gives no budget: scan chains, clocks, resets and test controls
 [[timing.port]]

@@ -57,7 +57,16 @@ cluster_inputs_global_route := $(CLUSTER_BUILD)/hash/cts $(CLUSTER_COMMON) $(CLU
                                $(CLUSTER_FLOW)/global_route_nets.tcl $(CLUSTER_FLOW)/trunk_route.tcl \
                                constraints/rxe_cluster_reserve.sdc
 cluster_inputs_route := $(CLUSTER_BUILD)/hash/global_route $(CLUSTER_COMMON) $(CLUSTER_FLOW)/route.tcl
-cluster_inputs_final := $(CLUSTER_BUILD)/hash/route $(CLUSTER_COMMON) $(CLUSTER_FLOW)/finish.tcl $(ENGINE_LATENCY)
+# The closure rounds mend the final extraction's misses with new and resized cells, placed and routed alone while
+# every other wire stays as it is. The second round judges the first one's cells on their own extraction, since the
+# first reads its new nets from estimates. A third round made things worse (see the seventh pass's record). The
+# sign-off's routing check then reads the database, and a last round reroutes the nets of any marker it finds. Its
+# database becomes the final one.
+CLUSTER_CLOSURE_SCRIPTS = $(CLUSTER_FLOW)/closure_edits.tcl $(wildcard flow/eco/route_round.tcl flow/eco/route_pass.tcl \
+  flow/eco/round_finish.tcl flow/eco/hold_wires.tcl flow/eco/clear_sites.tcl flow/eco/level.tcl \
+  flow/eco/mend_round.sh flow/eco/mend_edits.tcl)
+cluster_inputs_final := $(CLUSTER_BUILD)/hash/route $(CLUSTER_COMMON) $(CLUSTER_FLOW)/finish.tcl $(ENGINE_LATENCY) \
+                        $(CLUSTER_CLOSURE_SCRIPTS)
 cluster_inputs_gds := $(CLUSTER_BUILD)/hash/final $(wildcard $(ENGINE_GDS)) $(CLUSTER_FLOW)/merge_engine_gds.py
 
 .PHONY: cluster-force
@@ -96,8 +105,21 @@ $(CLUSTER_BUILD)/5_1_global_route.odb: $(CLUSTER_BUILD)/hash/global_route
 $(CLUSTER_BUILD)/5_2_route.odb: $(CLUSTER_BUILD)/hash/route
 	$(call cluster_openroad,5_2_route,route)
 
+# $(1): input database without its extension, $(2): output folder, both under CLUSTER_BUILD
+cluster_closure = $(CLUSTER_ENV) ECO_LEVEL=cluster ECO_INPUT=$(CLUSTER_BUILD)/$(1).odb ECO_SPEF=$(CLUSTER_BUILD)/$(1).spef \
+  ECO_EDITS=$(CLUSTER_FLOW)/closure_edits.tcl ECO_OUTPUT=$(CLUSTER_BUILD)/$(2) ECO_CLEAR_MARGIN=0.2 \
+  ECO_THREADS=$(CLUSTER_THREADS) openroad -no_init -threads $(CLUSTER_THREADS) -exit flow/eco/route_round.tcl \
+  > $(CLUSTER_BUILD)/logs/$(2).log 2>&1
+
 $(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/hash/final
 	$(call cluster_openroad,6_final,finish)
+	for kind in odb def v spef; do mv $(CLUSTER_BUILD)/final.$$kind $(CLUSTER_BUILD)/finished.$$kind; done
+	rm -rf $(CLUSTER_BUILD)/closure $(CLUSTER_BUILD)/closure2
+	$(call cluster_closure,finished,closure)
+	$(call cluster_closure,closure/final,closure2)
+	$(CLUSTER_ENV) ECO_LEVEL=cluster ECO_THREADS=$(CLUSTER_THREADS) bash flow/eco/mend_round.sh signoff/rxe_cluster.toml \
+	  $(CLUSTER_BUILD)/closure2 -D layout=closure2/final
+	for kind in odb def v spef; do cp $(CLUSTER_BUILD)/closure2/final.$$kind $(CLUSTER_BUILD)/final.$$kind; done
 
 # GDS of the final DEF with the kit's cells, the engine left empty, and then the engine's own GDS put in by
 # merge_engine_gds.py, which keeps each of its cells as the engine's library draws it. The generated .lyt names its

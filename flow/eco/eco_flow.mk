@@ -1,9 +1,10 @@
-# Change orders on the routed engine: the revision's synthesis, the functional patch, route rounds of the changed
-# nets with fill, timing repair, GDS, views and the revision's checks. Included from the project's Makefile and run
-# from the project root.
+# Change orders on the routed engine and top: the revision's synthesis, the functional patch, route rounds of the
+# changed nets with fill, timing repair, GDS, views and the revision's checks. Included from the project's Makefile
+# and run from the project root.
 #
 # ECO 1 starts from a routed base engine (ECO_BASE, with final.odb, .def, .v and .spef) and writes the revision into
-# ECO1_OUT. The patched sources come from eco/eco.mk (build/eco1/src).
+# ECO1_OUT. ECO 2 starts from a routed cluster (ECO_CLUSTER_BASE) and writes into ECO2_OUT. The patched sources
+# come from eco/eco.mk (build/eco1/src, build/eco2/src).
 
 ECO_FLOW := flow/eco
 ECO_BUILD := build/eco_flow
@@ -68,7 +69,7 @@ $(ECO1_OUT)/patch.txt: $(ECO1_OUT)/structure.v $(ECO_FLOW)/transplant.py $(ECO_B
 
 # Route round with the patch, then a round of timing repair on its extracted wires
 ECO_ROUND_SCRIPTS = $(addprefix $(ECO_FLOW)/,route_round.tcl route_pass.tcl hold_wires.tcl clear_sites.tcl \
-  round_finish.tcl)
+  round_finish.tcl level.tcl)
 
 $(ECO1_OUT)/patched/final.odb: $(ECO1_OUT)/patch.txt $(ECO_BASE_FILES) $(ECO_ROUND_SCRIPTS) $(ECO_FLOW)/transplant.tcl
 	@mkdir -p $(@D)/logs
@@ -76,14 +77,19 @@ $(ECO1_OUT)/patched/final.odb: $(ECO1_OUT)/patch.txt $(ECO_BASE_FILES) $(ECO_ROU
 	  ECO_PATCH=$< ECO_OUTPUT=$(@D) ECO_THREADS=$(ECO_THREADS) $(ECO_OPENROAD) $(ECO_FLOW)/route_round.tcl \
 	  > $(@D)/logs/round.log 2>&1
 
-$(ECO1_OUT)/final.odb: $(ECO1_OUT)/patched/final.odb $(ECO_ROUND_SCRIPTS) $(ECO_FLOW)/timing_fix.tcl
+# The sign-off's routing check then reads the database, and a last round reroutes the nets of any marker it finds
+ECO_MEND = $(ECO_FLOW)/mend_round.sh $(ECO_FLOW)/mend_edits.tcl
+
+$(ECO1_OUT)/final.odb: $(ECO1_OUT)/patched/final.odb $(ECO_ROUND_SCRIPTS) $(ECO_FLOW)/timing_fix.tcl $(ECO_MEND)
 	@mkdir -p $(@D)/logs
 	ECO_INPUT=$< ECO_SPEF=$(<D)/final.spef ECO_EDITS=$(ECO_FLOW)/timing_fix.tcl ECO_PATCH_CELLS='eco1_*' ECO_OUTPUT=$(@D) \
 	  ECO_THREADS=$(ECO_THREADS) $(ECO_OPENROAD) $(ECO_FLOW)/route_round.tcl > $(@D)/logs/round.log 2>&1
+	ECO_THREADS=$(ECO_THREADS) bash $(ECO_FLOW)/mend_round.sh signoff/rxe_engine_eco1.toml $(@D) \
+	  -D eco_build=$(@D) -D eco_base=$(ECO_BASE) || { rm -f $@; exit 1; }
 
 # The rounds' markers, the wires of every other net against the base, and the routed netlist against the revision's
 # synthesis
-ECO1_ROUNDS = $(ECO1_OUT)/patched/reports $(ECO1_OUT)/reports
+ECO1_ROUNDS = $(ECO1_OUT)/patched/reports $(ECO1_OUT)/reports $(ECO1_OUT)/mend/reports
 
 $(ECO1_OUT)/reports/round_check.txt: $(ECO1_OUT)/final.odb $(ECO1_OUT)/synth.v $(ECO_FLOW)/compare_wires.py \
     $(ECO_FLOW)/transplant.py
@@ -142,7 +148,11 @@ ECO_CLUSTER_LEFS = $(ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef $(ECO_PLATFORM)/
   $(ECO_BASE)/views/rxe_engine.lef
 
 .PHONY: eco1-cluster-gds
-eco1-cluster-gds: $(ECO1_OUT)/rxe_cluster.gds
+eco1-cluster-gds: $(ECO1_OUT)/rxe_cluster.gds $(ECO1_OUT)/rxe_cluster.odb
+
+# The revision's own copy of the top's database, which its sign-off reads against the base's as frozen
+$(ECO1_OUT)/rxe_cluster.odb: $(ECO_CLUSTER_BASE)/final.odb
+	cp $< $@
 
 $(ECO1_OUT)/rxe_cluster.gds: $(ECO1_OUT)/final.gds $(ECO_CLUSTER_BASE)/final.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ECO_PLATFORM)/KLayout/asap7.lyt \
@@ -155,3 +165,160 @@ $(ECO1_OUT)/rxe_cluster.gds: $(ECO1_OUT)/final.gds $(ECO_CLUSTER_BASE)/final.def
 	klayout -zz -rd top=$(@D)/rxe_cluster_top.gds -rd engine=$(ECO1_OUT)/final.gds -rd cell=rxe_engine -rd out=$@ \
 	  -r flow/cluster/merge_engine_gds.py >> $(@D)/logs/cluster_gds.log 2>&1
 	rm -f $(@D)/rxe_cluster_top.gds
+
+# Change order 2 on the routed top
+# The top is patched in place on a routed cluster (ECO_CLUSTER_BASE). The engine of revision 2 is revision 1's, so
+# its views and GDS come from ECO1_OUT. The patched sources come from eco/eco.mk (build/eco2/src).
+ECO2_OUT ?= $(ECO_BUILD)/eco2
+ECO2_SIGNOFF_OUT ?= build/signoff/$(notdir $(ECO2_OUT))_layout
+ECO2_SOURCE := build/eco2/src
+ECO2_ENGINE_VIEWS ?= $(ECO1_OUT)/views
+ECO2_ENGINE_GDS ?= $(ECO1_OUT)/final.gds
+ECO2_RTL = $(ECO2_SOURCE)/rtl/rxe_pkg.sv $(filter-out %/rxe_sram_256x32.sv %/rxe_sram_256x64.sv %/rxe_sram_64x256.sv,\
+  $(sort $(wildcard $(ECO2_SOURCE)/rtl/lib/*.sv))) $(sort $(wildcard $(ECO2_SOURCE)/rtl/cluster/*.sv))
+ECO_CLUSTER_BASE_FILES = $(foreach kind,odb def v spef,$(ECO_CLUSTER_BASE)/final.$(kind))
+ECO2_ENGINE_FILES = $(addprefix $(ECO2_ENGINE_VIEWS)/rxe_engine,.lef _SS.lib _FF.lib) $(ECO2_ENGINE_GDS)
+ECO_CLUSTER_RESULTS = results/asap7/rxe_cluster/base
+
+# Inputs from other flows, by content
+# The routed cluster and the revision's engine are read here and never built: as prerequisites they once set off the
+# engine's own final stage. Each stamp is rewritten only when a checksum changes.
+.PHONY: eco2-inputs-force
+eco2-inputs-force:
+
+$(ECO2_OUT)/inputs/base $(ECO2_OUT)/inputs/engine: $(ECO2_OUT)/inputs/%: eco2-inputs-force
+	@mkdir -p $(@D)
+	@sha256sum $(if $(filter base,$*),$(ECO_CLUSTER_BASE_FILES),$(ECO2_ENGINE_FILES)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco2: $* changed"; fi
+
+# $(1): ORFS work folder, $(2): extra settings. The cluster's own configuration, run from the project root as the
+# cluster flow runs it, with the patched top and the revision's engine views.
+eco_cluster_orfs = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CLUSTER_FLOW)/config.mk WORK_HOME=$(1) NUM_CORES=$(ECO_THREADS) \
+  DONT_USE_CELLS='$(CLUSTER_DONT_USE)' CLUSTER_RTL='$(ECO2_RTL)' ENGINE_LEF=$(ECO2_ENGINE_VIEWS)/rxe_engine.lef \
+  ENGINE_LIB_SLOW=$(ECO2_ENGINE_VIEWS)/rxe_engine_SS.lib $(2)
+
+.PRECIOUS: $(ECO2_OUT)/rxe_cluster_synth.v $(ECO2_OUT)/structure.v $(ECO2_OUT)/patch.txt \
+  $(ECO2_OUT)/patched/final.odb $(ECO2_OUT)/final.odb
+
+# Synthesis of the revised top with the cluster's settings; files.synth of its sign-off
+$(ECO2_OUT)/rxe_cluster_synth.v: $(ECO2_SOURCE)/ready $(CLUSTER_FLOW)/config.mk $(ECO2_OUT)/inputs/engine
+	@mkdir -p $(@D)/logs
+	$(call eco_cluster_orfs,$(@D)/orfs,clean_synth) > $(@D)/logs/synth.log 2>&1
+	$(call eco_cluster_orfs,$(@D)/orfs,do-yosys-canonicalize do-yosys) >> $(@D)/logs/synth.log 2>&1
+	cp $(@D)/orfs/$(ECO_CLUSTER_RESULTS)/1_2_yosys.v $@
+
+# The same synthesis stopped before ABC, for the transplant
+$(ECO2_OUT)/structure.v: $(ECO2_OUT)/rxe_cluster_synth.v $(ECO_FLOW)/synth_structure.tcl
+	rm -rf $(@D)/structure
+	mkdir -p $(@D)/structure/$(ECO_CLUSTER_RESULTS)
+	cp $(@D)/orfs/$(ECO_CLUSTER_RESULTS)/1_1_yosys_canonicalize.rtlil $(@D)/orfs/$(ECO_CLUSTER_RESULTS)/clock_period.txt \
+	  $(@D)/structure/$(ECO_CLUSTER_RESULTS)/
+	$(call eco_cluster_orfs,$(@D)/structure,SYNTH_SCRIPT=$(CURDIR)/$(ECO_FLOW)/synth_structure.tcl do-yosys) \
+	  > $(@D)/logs/structure.log 2>&1
+	cp $(@D)/structure/$(ECO_CLUSTER_RESULTS)/1_2_yosys.v $@
+
+# Functional patch against the routed top
+# The top's fan-in cones are too wide to copy at each changed register, so the nets that carry the change are
+# chosen first (--cut-search) and patched at their drivers. Each is driven by a copy of its old cone on the urgent
+# requests, multiplexed with its old driver (--cut-patch rebuild): a small function on top of the old grant put
+# about 400 ps in series with it, a copy of the new cone 330 ps. The urgent flags are placed by the grant logic that
+# they feed, since the occupancy copies that feed them lie along the whole spine.
+ECO2_LIBERTY = $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz \
+  OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib SIMPLE_LVT_SS_nldm_211120.lib.gz,\
+  $(ECO_LIB_DIR)/asap7sc7p5t_$(group)) $(ECO2_ENGINE_VIEWS)/rxe_engine_SS.lib
+ECO2_TRANSPLANT = --top rxe_cluster --liberty $(ECO2_LIBERTY) --prefix eco2_ --hold scan_en=0 --ignore-ports 'scan_out*'
+
+$(ECO2_OUT)/patch.txt: $(ECO2_OUT)/structure.v $(ECO_FLOW)/transplant.py $(ECO2_OUT)/inputs/base
+	python3 $(ECO_FLOW)/transplant.py $(ECO2_TRANSPLANT) --cut-search --cut-patch rebuild --register-place loads \
+	  --routed $(ECO_CLUSTER_BASE)/final.v \
+	  --placement $(ECO_CLUSTER_BASE)/final.def --synth $< \
+	  --dont-use $(foreach pattern,$(CLUSTER_DONT_USE),'$(pattern)') --abc-script $(FLOW_HOME)/scripts/abc_speed.script \
+	  --patch $@ --report $(@D)/transplant.txt
+
+# Route round with the patch, then a round of timing repair, in the cluster's own sessions
+# Nearly every free site in the spine lies under held M2 wires, which left a first round with 17 markers at new
+# cells' pins, so the nets over the new cells are routed afresh with them.
+ECO2_CLEAR_MARGIN ?= 0.2
+ECO2_ROUND_ENV = ECO_LEVEL=cluster CLUSTER_BUILD=$(ECO2_OUT) CLUSTER_SDC='$(CLUSTER_SDC)' \
+  CLUSTER_DONT_USE='$(CLUSTER_DONT_USE)' ENGINE_LIB_SLOW=$(ECO2_ENGINE_VIEWS)/rxe_engine_SS.lib \
+  ENGINE_LIB_FAST=$(ECO2_ENGINE_VIEWS)/rxe_engine_FF.lib ECO_THREADS=$(ECO_THREADS) ECO_CLEAR_MARGIN=$(ECO2_CLEAR_MARGIN)
+
+$(ECO2_OUT)/patched/final.odb: $(ECO2_OUT)/patch.txt $(ECO2_OUT)/inputs/base $(ECO_ROUND_SCRIPTS) \
+    $(ECO_FLOW)/transplant.tcl
+	@mkdir -p $(@D)/logs
+	$(ECO2_ROUND_ENV) ECO_INPUT=$(ECO_CLUSTER_BASE)/final.odb ECO_SPEF=$(ECO_CLUSTER_BASE)/final.spef \
+	  ECO_EDITS=$(ECO_FLOW)/transplant.tcl ECO_PATCH=$< ECO_OUTPUT=$(@D) $(ECO_OPENROAD) $(ECO_FLOW)/route_round.tcl \
+	  > $(@D)/logs/round.log 2>&1
+
+$(ECO2_OUT)/final.odb: $(ECO2_OUT)/patched/final.odb $(ECO_ROUND_SCRIPTS) $(ECO_FLOW)/timing_fix.tcl
+	@mkdir -p $(@D)/logs
+	$(ECO2_ROUND_ENV) ECO_INPUT=$< ECO_SPEF=$(<D)/final.spef ECO_EDITS=$(ECO_FLOW)/timing_fix.tcl \
+	  ECO_PATCH_CELLS='eco2_*' ECO_OUTPUT=$(@D) $(ECO_OPENROAD) $(ECO_FLOW)/route_round.tcl > $(@D)/logs/round.log 2>&1
+
+# The revision's database under the name that its sign-off reads
+$(ECO2_OUT)/rxe_cluster.odb: $(ECO2_OUT)/final.odb
+	cp $< $@
+
+# Markers, held wires and the routed netlist against the revision's synthesis
+ECO2_ROUNDS = $(ECO2_OUT)/patched/reports $(ECO2_OUT)/reports
+
+$(ECO2_OUT)/reports/round_check.txt: $(ECO2_OUT)/final.odb $(ECO2_OUT)/rxe_cluster_synth.v $(ECO_FLOW)/compare_wires.py \
+    $(ECO_FLOW)/transplant.py
+	rm -f $@
+	@for rounds in $(ECO2_ROUNDS); do if grep -q "violation type" $$rounds/route_drc.rpt; then \
+	  echo "eco2: a route round left markers, see $$rounds/route_drc.rpt"; exit 1; fi; done
+	cat $(addsuffix /rerouted.txt,$(ECO2_ROUNDS)) | sort -u > $(@D)/rerouted_all.txt
+	cat $(addsuffix /changed_nets.txt,$(ECO2_ROUNDS)) | sort -u > $(@D)/changed_all.txt
+	python3 $(ECO_FLOW)/compare_wires.py $(ECO_CLUSTER_BASE)/final.def $(ECO2_OUT)/final.def \
+	  --rerouted $(@D)/rerouted_all.txt --changed $(@D)/changed_all.txt --report $(@D)/wires.txt
+	python3 $(ECO_FLOW)/transplant.py $(ECO2_TRANSPLANT) --check --routed $(ECO2_OUT)/final.v \
+	  --synth $(ECO2_OUT)/rxe_cluster_synth.v --report $(@D)/check.txt
+	cat $(@D)/wires.txt $(@D)/check.txt > $@
+
+# The top's stream with the engine left empty, and the revision's engine merged in
+ECO2_CLUSTER_LEFS = $(ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef $(ECO_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ECO2_ENGINE_VIEWS)/rxe_engine.lef
+
+$(ECO2_OUT)/rxe_cluster.gds: $(ECO2_OUT)/final.odb $(ECO2_OUT)/inputs/engine
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ECO_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(@D)/rxe_cluster.lyt --lef-files $(ECO2_CLUSTER_LEFS) --reference-dir $(@D)
+	GDS_ALLOW_EMPTY='fakeram.*|rxe_engine' klayout -zz -rd design_name=rxe_cluster -rd in_def=$(@D)/final.def \
+	  -rd in_files="$(ECO_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds" -rd seal_file= \
+	  -rd out_file=$(@D)/rxe_cluster_top.gds -rd tech_file=$(@D)/rxe_cluster.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/logs/gds.log 2>&1
+	klayout -zz -rd top=$(@D)/rxe_cluster_top.gds -rd engine=$(ECO2_ENGINE_GDS) -rd cell=rxe_engine -rd out=$@ \
+	  -r $(CLUSTER_FLOW)/merge_engine_gds.py >> $(@D)/logs/gds.log 2>&1
+	rm -f $(@D)/rxe_cluster_top.gds
+
+# Cells added or moved by the revision, against the specification's reserve at the top
+$(ECO2_OUT)/reports/cells.txt: $(ECO2_OUT)/final.odb checks/eco_cells.py
+	python3 checks/eco_cells.py $(ECO_CLUSTER_BASE)/final.def $(ECO2_OUT)/final.def --level top --report $@.new
+	mv $@.new $@
+
+# Arbiter paths at SS, base and revision, each with its own engine views
+ECO2_BASE_ENGINE_VIEWS ?= $(ECO_BASE)/views
+
+$(ECO2_OUT)/reports/arbiter_slack.txt: $(ECO2_OUT)/final.odb $(ECO_FLOW)/arbiter_slack.tcl
+	rm -f $@.new
+	ECO_SLACK_LABEL=base ECO_SLACK_ODB=$(ECO_CLUSTER_BASE)/final.odb ECO_SLACK_SPEF=$(ECO_CLUSTER_BASE)/final.spef \
+	  ENGINE_LIB_SLOW=$(ECO2_BASE_ENGINE_VIEWS)/rxe_engine_SS.lib CLUSTER_SDC='$(CLUSTER_SDC)' ECO_SLACK_REPORT=$@.new \
+	  $(ECO_OPENROAD) $(ECO_FLOW)/arbiter_slack.tcl > $(ECO2_OUT)/logs/arbiter_slack.log 2>&1
+	ECO_SLACK_LABEL=eco2 ECO_SLACK_ODB=$(ECO2_OUT)/final.odb ECO_SLACK_SPEF=$(ECO2_OUT)/final.spef \
+	  ENGINE_LIB_SLOW=$(ECO2_ENGINE_VIEWS)/rxe_engine_SS.lib CLUSTER_SDC='$(CLUSTER_SDC)' ECO_SLACK_REPORT=$@.new \
+	  $(ECO_OPENROAD) $(ECO_FLOW)/arbiter_slack.tcl >> $(ECO2_OUT)/logs/arbiter_slack.log 2>&1
+	mv $@.new $@
+
+# Sign-off's equivalence with the revised top's synthesis and the frozen items against the base
+$(ECO2_SIGNOFF_OUT)/pass: $(ECO2_OUT)/rxe_cluster.odb $(ECO2_OUT)/rxe_cluster.gds $(ECO2_OUT)/rxe_cluster_synth.v \
+    signoff/rxe_cluster_eco2.toml signoff/rxe_cluster_eco2.layout.toml
+	rm -f $@
+	signoff run signoff/rxe_cluster_eco2.toml -j $(ECO_THREADS) --only equiv,frozen --out $(ECO2_SIGNOFF_OUT) \
+	  -D eco_build=$(ECO2_OUT) -D eco_base=$(ECO_CLUSTER_BASE) -D engine_views=$(ECO2_ENGINE_VIEWS) \
+	  -D engine_gds=$(ECO2_ENGINE_GDS)
+	touch $@
+
+.PHONY: eco2-cluster eco2-cluster-checks
+eco2-cluster: $(ECO2_OUT)/rxe_cluster.gds eco2-cluster-checks
+eco2-cluster-checks: $(ECO2_OUT)/reports/round_check.txt $(ECO2_OUT)/reports/cells.txt \
+  $(ECO2_OUT)/reports/arbiter_slack.txt $(ECO2_SIGNOFF_OUT)/pass

@@ -5,6 +5,7 @@
 # in which the nets let go since were still special, and stops with DRT-0218 on their pins.
 
 set flow_dir [file dirname [info script]]
+source $flow_dir/level.tcl
 source $flow_dir/hold_wires.tcl
 
 proc read_lines {path} {
@@ -58,8 +59,10 @@ close $channel
 # The global router counts the wires of special nets as blockages only on supply nets, so the held nets pass as
 # supply nets while it runs. Without that it saw free tracks over the held wires, and its guides led 222 let-go nets
 # of a short into 5,991 markers.
-set_routing_layers -signal M2-M5 -clock M4-M5
-set_global_routing_layer_adjustment M2-M5 0.15
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 set held_types {}
 dict for {name wire} $held_wires {
   set net [$block findNet $name]

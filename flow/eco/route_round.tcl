@@ -1,12 +1,11 @@
-# rxe_engine ECO round: edits on a routed database, new and resized cells placed, their nets routed alone
+# ECO round: edits on a routed database, new and resized cells placed, their nets routed alone
 
 set flow_dir [file dirname [info script]]
-source $flow_dir/../engine/corners.tcl
+source $flow_dir/level.tcl
 source $flow_dir/clear_sites.tcl
 set output $::env(ECO_OUTPUT)
 set reports $output/reports
 file mkdir $reports $output/logs
-set sdc_file [file normalize $flow_dir/../../constraints/rxe_engine.sdc]
 set round_start [clock seconds]
 
 proc round_log {text} {
@@ -33,18 +32,18 @@ proc read_lines {path} {
 file delete $reports/round.txt $reports/slack.txt
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
-read_engine_corners
+eco_read_corners
 set ::clock_tree_built 1
-read_engine_sdc func
-set_engine_rc
-set_engine_dont_use
+eco_read_sdc func
+eco_set_rc
+eco_set_dont_use
 
 # Parasitics of the start
 # Sign-off's extraction of the start, read into both corners. Nets that the edits create fall back to estimates.
 if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
   read_spef -corner slow $::env(ECO_SPEF)
   read_spef -corner fast $::env(ECO_SPEF)
-  report_engine_slack "start, extracted" $reports/slack.txt
+  eco_report_slack "start, extracted" $reports/slack.txt
 }
 round_log "start read: [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
 
@@ -70,8 +69,6 @@ proc net_pins {block} {
 }
 
 # Fill out, start state
-set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 remove_fillers
 set start_cells {}
 foreach inst [$block getInsts] {
@@ -143,6 +140,61 @@ if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne ""} {
     }
   }
   close $channel
+}
+set pin_changes $rerouted
+
+# Nets over the new cells
+# A held wire on M2 over a new cell's pins leaves it no access point. In the top's spine most sites lie under such
+# wires, so with ECO_CLEAR_MARGIN (um) set, every net with an M2 wire or a via to M2 within that margin of a new cell
+# is routed afresh too. These nets count as held nets let go.
+set cleared {}
+if {[info exists ::env(ECO_CLEAR_MARGIN)] && $::env(ECO_CLEAR_MARGIN) ne ""} {
+  set margin [expr {round($::env(ECO_CLEAR_MARGIN) * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach name $new_cells {
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] \
+      [expr {[$box yMax] + $margin}]]
+  }
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getName] in $rerouted} {
+      continue
+    }
+    set over 0
+    $paths begin $wire
+    while {!$over && [$paths getNextPath $path]} {
+      while {!$over && [$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL" || "M2" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+            continue
+          }
+        } elseif {[[$shape getTechLayer] getName] ne "M2"} {
+          continue
+        }
+        foreach box $boxes {
+          lassign $box x1 y1 x2 y2
+          if {[$shape xMin] <= $x2 && [$shape xMax] >= $x1 && [$shape yMin] <= $y2 && [$shape yMax] >= $y1} {
+            set over 1
+            break
+          }
+        }
+      }
+    }
+    if {$over} {
+      lappend cleared [$net getName]
+    }
+  }
+  odb::delete_dbWirePathItr $paths
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  lappend rerouted {*}$cleared
+  round_log "nets over the new cells: [llength $cleared] within $::env(ECO_CLEAR_MARGIN) um, routed afresh"
 }
 
 # Route of those nets alone, in passes of their own sessions
@@ -259,15 +311,15 @@ if {[file exists $reports/route_drc_pass$pass.rpt]} {
   write_lines $reports/route_drc.rpt {}
 }
 write_lines $reports/rerouted.txt $rerouted
-write_lines $reports/changed_nets.txt $changed
+write_lines $reports/changed_nets.txt $pin_changes
 set released {}
 foreach name $rerouted {
-  if {$name ni $changed} {
+  if {$name ni $pin_changes} {
     lappend released $name
   }
 }
 write_lines $reports/let_go.txt $released
-round_log "kept pass $pass: $markers markers, [llength $changed] changed nets routed, [llength $released] held nets\
+round_log "kept pass $pass: $markers markers, [llength $pin_changes] changed nets routed, [llength $released] held nets\
   let go (let_go.txt)"
 
 # Fill, database and extracted timing, in a session of their own

@@ -5,12 +5,13 @@
 # Only the patch's cells (names matching ECO_PATCH_CELLS) change: on the worst path, each of them in turn takes the
 # drive strength or threshold flavour of its function that gives the best slack, until the paths meet the margin or
 # no swap helps. The resizer is not used, because each of its swaps went to the global router's incremental update
-# on this database, which crashed (a segfault in GlobalRouter::addDirtyNet).
+# on this database, which crashed (a segfault in GlobalRouter::addDirtyNet). The worst path is taken over all path
+# groups, since the top has several.
 set setup_margin 5.0
 set patch_pattern $::env(ECO_PATCH_CELLS)
 
 proc worst_setup {} {
-  set path [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] 0]
   return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
 }
 
@@ -36,7 +37,7 @@ for {set round 0} {$round < 40} {incr round} {
     break
   }
   # The path is read out before any swap, which makes its objects stale
-  set path [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] 0]
   set names {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -82,7 +83,7 @@ set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set fixed {}
 foreach mode {func capture shift} {
-  read_engine_sdc $mode
+  eco_read_sdc $mode
   foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin -group_path_count 1000 \
       -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
@@ -102,6 +103,6 @@ foreach mode {func capture shift} {
     puts [format "timing_fix: %s, %s mode, %.1f ps" $name $mode [get_property $path slack]]
   }
 }
-read_engine_sdc func
-set_engine_dont_use
+eco_read_sdc func
+eco_set_dont_use
 puts "timing_fix: [llength $fixed] delay cells inserted"

@@ -14,51 +14,46 @@ The specification is in `doc/spec.rst`, the ports and registers in `doc/interfac
 
 ## Status
 
-The engine (`rxe_engine`) is signed off: its sixth pass, built by the engine flow of commit 9117fae, reads SIGNOFF
-PASS with 28 checks (`signoff run --record`, figures in `runs/signoff.csv`), and the project's own checks on it pass
-(scan shift through its 4 chains, four-state reset, insertion, skew, SLVT share and the ECO reserve). The cluster is
-not signed off. Its recorded figures still come from the fourth pass, built by the cluster flow of commit a653c3f
-around the engine of commit f75c660: 23 checks pass, and ir, drc, slack, clocks, electrical and levels are open. The
-cluster flow of commit 20aada9 (trunk routed first at minimum width, clock gates copied per 40 um, the arbiter's ECO
-reserve in repair) has been run to global route around the signed-off engine, where its figures below are marked,
-and has not yet been routed or signed off. Every open item is in `signoff/pending`, with its figure and cause. The
-SRAMs have a typical-only timing view, so every timing figure that touches them is an estimate.
+Figures below come from the runs recorded in `runs/signoff.csv` (`signoff run --record`) with the flows of this commit.
+The SRAMs have a typical-only timing view, so every timing figure that touches them is an estimate.
+
+- The engine (`rxe_engine`) is signed off: its sixth pass (engine flow of commit 9117fae) reads SIGNOFF PASS with 28
+  checks, and the project's own checks on it pass.
+- The cluster (`rxe_cluster`) is routed and extracted around that engine (seventh pass, run record "Cluster, seventh
+  pass"), and reads SIGNOFF OPEN: 26 checks pass. Three items stay open, each in `signoff/pending` with its figure and its cause:
+  setup -27.3 ps at SS on the test-mode `rst_n` path into the core reset's copy on `pclk` (capture and shift only,
+  after three attempts), one pin at 460.6 ps against the 320 ps transition limit, and the drop run (a `tool:` row,
+  for which `make check-feed-drop` reads 0.97% VDD and 1.71% VSS with the engines' current spread over their straps).
+- Change order 1 is applied by script to the signed-off engine (`make eco1-engine`) and reads SIGNOFF PASS with 29 checks at the
+  engine. Its cluster, the base top with the revised engine, is in the closure record (`runs/closure.rst`).
+- Change order 2 on the routed top, the hand-off of each revision built in one run, and release 1.0 are not done.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1,250 ps | engine +16.7 ps; cluster -18.4 ps (arbiter grant path), -64.3 ps on the test-mode reset path; +16.0 ps at global route with the new tree | met at the engine, open at the cluster |
-| hold at FF, every mode | met | engine +2.1 ps; cluster +5.8 ps | met (estimate) |
-| insertion, cluster pin to flop / inside an engine | 595 ps / 350 ps | cluster 683.6 ps (about 581 ps at global route with the new tree) / engine 318.5 ps | met at the engine, open at the cluster |
-| skew per engine / across the cluster | 80 ps / 100 ps | 75.6 ps with the SRAM pins / 168.6 ps (about 94 ps at global route with the new tree) | met at the engine, open at the cluster |
-| engine clock pin arrival from the cluster pin | 245 ps | 287.8 to 300.3 ps; 258.2 to 260.6 ps at global route with the new tree | open |
+| core clock, setup at SS with 5% OCV | 1,250 ps | engine +16.7 ps; cluster func +10.8 ps, test modes -27.3 ps on the `rst_n` path | met at the engine and in func, open in the cluster's test modes |
+| hold at FF, every mode | met | engine +2.1 ps; cluster +4.7 ps | met (estimate) |
+| insertion, cluster pin to flop / inside an engine | 595 ps / 350 ps | cluster 658.0 ps (flat, own check) / engine 318.5 ps | met at the engine, open at the cluster |
+| skew per engine / across the cluster | 80 ps / 100 ps | 75.6 ps with the SRAM pins / 104.6 ps (553.4 to 658.0 ps) | met at the engine, open at the cluster |
+| engine clock pin arrival from the cluster pin | 245 ps | 255.7 to 280.7 ps extracted | open |
 | SLVT share | at most 25% | 2 cells in the engine, none at the top | met |
-| static IR drop per rail | 1% engine, 2% top | engine 0.71%; top 3.97% (VDD) and 3.63% (VSS) as the drop run models the engines, 0.98% and 1.71% with their current spread (own check) | met at the engine, open at the top (tool) |
-| DRC, LVS | clean | engine clean; cluster LVS passes, 5,701 M4.W.3 and 42 M4.S.2 markers inside the engines of f75c660 | met at the engine, open at the cluster |
-| routing | clean | engine 0 markers; cluster 0 markers | met |
+| static IR drop per rail | 1% engine, 2% top | engine 0.71%; top 3.95% (VDD) and 3.61% (VSS) as the drop run models the engines, 0.97% and 1.71% with their current spread (own check) | met at the engine, open at the top (tool) |
+| transition | 320 ps | engine met; cluster one pin at 460.6 ps | open at the cluster |
+| DRC, LVS, routing | clean | both levels clean, 0 router markers | met |
 | throughput | 7.84 bytes/cycle | 7.99 | met in RTL simulation |
-| scan shift, four-state reset | every chain, no unknown control output | engine 4 chains, cluster 36 chains; both pass | met |
+| scan shift, four-state reset | every chain, no unknown control output | engine 4 chains and both resets pass; cluster 36 chains on the seventh pass not yet read | met at the engine |
 | mutants, both levels | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | met |
 | coverage, lines and branches | 90% | 99.5% and 99.5% (engine), in CI | met |
-| ECO reserve | 100 ps, 10% free sites, leaf room | engine counters +201.1 ps, 64.5% free, room; cluster arbiter -18.4 ps (+113.0 ps at global route with the new tree) | met at the engine, open at the cluster |
+| ECO reserve | 100 ps, 10% free sites, leaf room | engine counters +201.1 ps, 64.5% free, room; cluster arbiter +12.1 ps | met at the engine, open at the cluster |
 
-The engine's final stage ends with a closure round: new cells for what threshold swaps cannot mend, placed with every
-other cell locked and routed alone while every other net keeps its wires (`flow/eco/route_round.tcl`). The drop run
-of the cluster feeds each engine's current in at its centre line, which the own check `make check-feed-drop`
-replaces by a solve with the current spread over the engine (the `tool:` row of the pending list).
-
-The two change orders are written: RTL and test patches in `eco/` (ECO 1, open-ended repetition; ECO 2, urgent
-arbitration), their rules in the interface, and `make eco1-bench eco2-bench` runs the revised benches, which pass at
-both levels with mutants and coverage at the usual bars. `make eco1-engine ECO_BASE=build/rxe_engine` applies ECO 1 to
-the routed engine by script (functional transplant of the changed registers' cones, a route round that holds every
-other wire, a cell count against the limit): on the signed-off engine it adds 175 cells, routes clean, keeps setup at
-+17.1 ps and hold at +2.3 ps, and passes sign-off's equiv and frozen checks. Its counter paths fall from +206.9 to
-+52.0 ps, under the 100 ps reserve. The revision's full sign-off, its cluster, ECO 2 on the routed top, the hand-off
-per revision and release 1.0 are not done.
+Both levels end their final stage with closure rounds: new and resized cells for what routing left, placed with every
+other cell locked and routed alone while every other net keeps its wires (`flow/eco/route_round.tcl`), and the
+sign-off's routing check, whose markers a last round reroutes (`flow/eco/mend_round.sh`). The change orders use the
+same rounds.
 
 The frozen outline is the die of 587.95 x 287.82 um (169,224 um2) with engines of 132 x 137.7 um (18,176 um2). Run
-records are in `runs/`, and `runs/signoff.csv`, written by `signoff run --record`, holds both levels' recorded figures.
-The test command is `make test`, which `.ci/run` calls; `make signoff` builds every level and runs the sign-off command
-and the own checks (`SIGNOFF_RECORD=1` renews the record).
+records are in `runs/`, and `runs/signoff.csv`, written by `signoff run --record`, holds the recorded figures of each
+level and revision. The test command is `make test`, which `.ci/run` calls; `make signoff` builds every level of the
+base and both revisions and runs the sign-off command and the own checks (`SIGNOFF_RECORD=1` renews the record).
 
 ## Requirements
 
