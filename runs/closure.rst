@@ -30,9 +30,14 @@ in ``runs/signoff.csv``). Timing that touches the SRAMs rests on their typical-o
        unchanged. Setup +17.1 ps, hold +2.3 ps. The counter paths fell from +206.9 to +52.0 ps.
    * - ECO 1
      - cluster
-     - run, see below
-     - The base top with the revised engine in its stream and views. 0 cells added or moved at the top. The frozen
-       check cannot compare a database with its own copy (a ``tool:`` row).
+     - not signed off
+     - The base top with the revised engine in its stream and views, 0 cells added or moved at the top. Its run
+       carries the base top's open items and, in addition, took the engines' power from Liberty alone (3.4 mW for the
+       whole cluster against 256.2 mW in the base run), so its power and drop checks passed without the engines'
+       current and mean nothing. The sign-off takes a hardened block's power from that block's own run, and did not
+       take the revised engine's run (``rxe_engine-eco1``) as that; the configuration can give it with
+       ``power.macro_mw`` and does not yet. The frozen check cannot compare a database with its own byte copy (a
+       ``tool:`` row).
    * - ECO 2
      - engine
      - not run

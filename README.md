@@ -14,18 +14,23 @@ The specification is in `doc/spec.rst`, the ports and registers in `doc/interfac
 
 ## Status
 
-Figures below come from the runs recorded in `runs/signoff.csv` (`signoff run --record`) with the flows of this commit.
-The SRAMs have a typical-only timing view, so every timing figure that touches them is an estimate.
+Figures below come from the runs recorded in `runs/signoff.csv` (`signoff run --record`), built by the flows of commit
+341f03b, on which `.ci/run` passed 12 of 12 steps. The SRAMs have a typical-only timing view, so every timing figure
+that touches them is an estimate.
 
 - The engine (`rxe_engine`) is signed off: its sixth pass (engine flow of commit 9117fae) reads SIGNOFF PASS with 28
   checks, and the project's own checks on it pass.
 - The cluster (`rxe_cluster`) is routed and extracted around that engine (seventh pass, run record "Cluster, seventh
-  pass"), and reads SIGNOFF OPEN: 26 checks pass. Three items stay open, each in `signoff/pending` with its figure and its cause:
-  setup -27.3 ps at SS on the test-mode `rst_n` path into the core reset's copy on `pclk` (capture and shift only,
+  pass"), and reads SIGNOFF OPEN: 26 checks pass. Three items stay open, each in `signoff/pending` with its figure and
+  its cause: setup -27.3 ps at SS on the test-mode `rst_n` path into the core reset's copy on `pclk` (capture and shift only,
   after three attempts), one pin at 460.6 ps against the 320 ps transition limit, and the drop run (a `tool:` row,
   for which `make check-feed-drop` reads 0.97% VDD and 1.71% VSS with the engines' current spread over their straps).
-- Change order 1 is applied by script to the signed-off engine (`make eco1-engine`) and reads SIGNOFF PASS with 29 checks at the
-  engine. Its cluster, the base top with the revised engine, is in the closure record (`runs/closure.rst`).
+- Change order 1 is applied by script to the signed-off engine (`make eco1-engine`) and reads SIGNOFF PASS with 29
+  checks at the engine. Its cluster, the base top with the revised engine, ran through sign-off but its power and drop runs left
+  the engines' own power out (the sign-off did not take the revised engine's run as the block's), so its verdict is
+  not a sign-off; see the closure record (`runs/closure.rst`).
+- The project's own checks on the cluster fail three items: insertion 658.0 ps and skew 104.6 ps (flat), flat setup
+  -2.3 ps in func on `m_evt_ready`, and the arbiter's ECO reserve at +12.1 ps against 100 ps.
 - Change order 2 on the routed top, the hand-off of each revision built in one run, and release 1.0 are not done.
 
 | target | specification | measured | state |
@@ -40,7 +45,7 @@ The SRAMs have a typical-only timing view, so every timing figure that touches t
 | transition | 320 ps | engine met; cluster one pin at 460.6 ps | open at the cluster |
 | DRC, LVS, routing | clean | both levels clean, 0 router markers | met |
 | throughput | 7.84 bytes/cycle | 7.99 | met in RTL simulation |
-| scan shift, four-state reset | every chain, no unknown control output | engine 4 chains and both resets pass; cluster 36 chains on the seventh pass not yet read | met at the engine |
+| scan shift, four-state reset | every chain, no unknown control output | engine 4 chains and both resets pass; on the cluster's seventh pass the scan simulation of its 36 chains did not finish within this run, and the four-state reset was not run | met at the engine, not read at the cluster |
 | mutants, both levels | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | met |
 | coverage, lines and branches | 90% | 99.5% and 99.5% (engine), in CI | met |
 | ECO reserve | 100 ps, 10% free sites, leaf room | engine counters +201.1 ps, 64.5% free, room; cluster arbiter +12.1 ps | met at the engine, open at the cluster |
