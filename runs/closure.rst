@@ -36,8 +36,11 @@ in ``runs/signoff.csv``). Timing that touches the SRAMs rests on their typical-o
        whole cluster against 256.2 mW in the base run), so its power and drop checks passed without the engines'
        current and mean nothing. The sign-off takes a hardened block's power from that block's own run, and did not
        take the revised engine's run (``rxe_engine-eco1``) as that; the configuration can give it with
-       ``power.macro_mw`` and does not yet. The frozen check cannot compare a database with its own byte copy (a
-       ``tool:`` row).
+       ``power.macro_mw`` and does not yet. For the same reason its levels check failed ("no run of its own has
+       judged this GDS"), although the revised engine's own run reads SIGNOFF PASS on that GDS. The frozen check
+       cannot compare a database with its own byte copy (a ``tool:`` row). Verdict of that run: SIGNOFF FAIL (26
+       passed; frozen, slack, electrical and levels failed; the slack and electrical rows for the revision were
+       added to the pending list after it had started).
    * - ECO 2
      - engine
      - not run

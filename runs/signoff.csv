@@ -14,6 +14,21 @@ rxe_cluster,setup_slack_ns,-0.027261
 rxe_cluster,synth_cells,13275
 rxe_cluster,timed_endpoints,25958
 rxe_cluster,wire_length_um,387222
+rxe_cluster-eco1,bench_bytes_per_cycle,7.99
+rxe_cluster-eco1,bench_cycles,12271
+rxe_cluster-eco1,cell_area_um2,2781.95
+rxe_cluster-eco1,core_area_um2,168907
+rxe_cluster-eco1,die_area_um2,169224
+rxe_cluster-eco1,excepted_endpoints,538
+rxe_cluster-eco1,exceptions,14
+rxe_cluster-eco1,hold_slack_ns,0.00473
+rxe_cluster-eco1,max_delays_ns,1.25
+rxe_cluster-eco1,period_ns,1.25
+rxe_cluster-eco1,power_mw,3.37749
+rxe_cluster-eco1,setup_slack_ns,-0.027261
+rxe_cluster-eco1,synth_cells,13275
+rxe_cluster-eco1,timed_endpoints,25958
+rxe_cluster-eco1,wire_length_um,387222
 rxe_engine,bench_bytes_per_cycle,7.99
 rxe_engine,bench_cycles,12271
 rxe_engine,cell_area_um2,4131.35
