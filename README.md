@@ -26,9 +26,9 @@ that touches them is an estimate.
   after three attempts), one pin at 460.6 ps against the 320 ps transition limit, and the drop run (a `tool:` row,
   for which `make check-feed-drop` reads 0.97% VDD and 1.71% VSS with the engines' current spread over their straps).
 - Change order 1 is applied by script to the signed-off engine (`make eco1-engine`) and reads SIGNOFF PASS with 29
-  checks at the engine. Its cluster, the base top with the revised engine, ran through sign-off but its power and drop runs left
-  the engines' own power out (the sign-off did not take the revised engine's run as the block's), so its verdict is
-  not a sign-off; see the closure record (`runs/closure.rst`).
+  checks at the engine. Its cluster, the base top with the revised engine, reads SIGNOFF FAIL: the sign-off did not take the
+  revised engine's passing run as the block's own (levels), so its power and drop runs also left the engines' power
+  out, and the base top's open items failed for want of rows of its own; see the closure record (`runs/closure.rst`).
 - The project's own checks on the cluster fail three items: insertion 658.0 ps and skew 104.6 ps (flat), flat setup
   -2.3 ps in func on `m_evt_ready`, and the arbiter's ECO reserve at +12.1 ps against 100 ps.
 - Change order 2 on the routed top, the hand-off of each revision built in one run, and release 1.0 are not done.
