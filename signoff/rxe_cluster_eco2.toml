@@ -68,6 +68,8 @@ name = "rxe_engine"
 lef = "$engine_views/rxe_engine.lef"
 gds = "$engine_gds"
 lib = { slow = "$engine_views/rxe_engine_SS.lib", typical = "$engine_views/rxe_engine_TT.lib", fast = "$engine_views/rxe_engine_FF.lib" }
+# The engine's own sign-off of the same revision, which the levels check reads
+report = "build/signoff/rxe_engine_eco2/report.json"
 
 # SRAMs inside the engines
 [[macro]]

@@ -1,24 +1,18 @@
 # Setup slack of the event arbiter's grant paths and urgent flags at SS, on a final cluster database and its
-# extracted wires
+# extracted wires, in the same session setup as the ECO rounds (ECO_LEVEL=cluster)
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] level.tcl]
 set label $::env(ECO_SLACK_LABEL)
 set path_count 10
 
+# The SDC propagates the clocks only once the tree is built, as the rounds take it to be
 read_db $::env(ECO_SLACK_ODB)
-source $platform_dir/liberty_suppressions.tcl
-foreach library [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*]] {
-  read_liberty $library
-}
-read_liberty $::env(ENGINE_LIB_SLOW)
-
-# The functional constraints as sign-off reads them, with the test controls held by the SDC
-read_spef $::env(ECO_SLACK_SPEF)
-set ::SIGNOFF_MODE func
-foreach sdc $::env(CLUSTER_SDC) {
-  read_sdc [file normalize $sdc]
-}
-read_spef $::env(ECO_SLACK_SPEF)
+eco_read_corners
+set ::clock_tree_built 1
+eco_read_sdc func
+eco_set_rc
+read_spef -corner slow $::env(ECO_SLACK_SPEF)
+read_spef -corner fast $::env(ECO_SLACK_SPEF)
 
 # Groups: paths into and out of the urgent flags, into the grant's registers in the arbiter (the specification's
 # ECO reserve), and into the slice registers that the pops steer
@@ -43,14 +37,15 @@ foreach {group selection} $groups {
     puts $report [format "  %-10s %4d pins" $group 0]
     continue
   }
-  set path [lindex [find_timing_paths -path_delay max $option $pins -group_path_count 1 -slack_max 1e9] 0]
+  set path [lindex [find_timing_paths -path_delay max -scenes slow $option $pins -group_path_count 1 -slack_max 1e9 \
+    -sort_by_slack] 0]
   if {$path eq ""} {
     error "arbiter_slack: no timed path for the $group group of $label"
   }
   puts $report [format "  %-10s %4d pins  worst %7.1f ps  %s -> %s" $group [llength $pins] \
     [get_property $path slack] [get_full_name [get_property $path startpoint]] \
     [get_full_name [get_property $path endpoint]]]
-  foreach path [find_timing_paths -path_delay max $option $pins -group_path_count $path_count \
+  foreach path [find_timing_paths -path_delay max -scenes slow $option $pins -group_path_count $path_count \
       -endpoint_path_count 1 -slack_max 1e9 -sort_by_slack] {
     set endpoint [get_full_name [get_property $path endpoint]]
     set slack [get_property $path slack]

@@ -221,9 +221,10 @@ $(ECO2_OUT)/structure.v: $(ECO2_OUT)/rxe_cluster_synth.v $(ECO_FLOW)/synth_struc
 # Functional patch against the routed top
 # The top's fan-in cones are too wide to copy at each changed register, so the nets that carry the change are
 # chosen first (--cut-search) and patched at their drivers. Each is driven by a copy of its old cone on the urgent
-# requests, multiplexed with its old driver (--cut-patch rebuild): a small function on top of the old grant put
-# about 400 ps in series with it, a copy of the new cone 330 ps. The urgent flags are placed by the grant logic that
-# they feed, since the occupancy copies that feed them lie along the whole spine.
+# requests, multiplexed with its old driver (--cut-patch rebuild). On an earlier routed cluster the first round read
+# -422 ps of setup with small functions of the old grant, -312 ps with copies of the new cones and -179 ps so. The
+# urgent flags are placed by the grant logic that they feed, since the occupancy copies that feed them lie along the
+# whole spine.
 ECO2_LIBERTY = $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz \
   OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib SIMPLE_LVT_SS_nldm_211120.lib.gz,\
   $(ECO_LIB_DIR)/asap7sc7p5t_$(group)) $(ECO2_ENGINE_VIEWS)/rxe_engine_SS.lib
@@ -251,10 +252,12 @@ $(ECO2_OUT)/patched/final.odb: $(ECO2_OUT)/patch.txt $(ECO2_OUT)/inputs/base $(E
 	  ECO_EDITS=$(ECO_FLOW)/transplant.tcl ECO_PATCH=$< ECO_OUTPUT=$(@D) $(ECO_OPENROAD) $(ECO_FLOW)/route_round.tcl \
 	  > $(@D)/logs/round.log 2>&1
 
+# The timing round may size every logic cell on the worst path, not the patch's alone: the patch puts about 180 ps on
+# the grant nets, and the long wires of the data multiplexers behind them then set the slack.
 $(ECO2_OUT)/final.odb: $(ECO2_OUT)/patched/final.odb $(ECO_ROUND_SCRIPTS) $(ECO_FLOW)/timing_fix.tcl
 	@mkdir -p $(@D)/logs
 	$(ECO2_ROUND_ENV) ECO_INPUT=$< ECO_SPEF=$(<D)/final.spef ECO_EDITS=$(ECO_FLOW)/timing_fix.tcl \
-	  ECO_PATCH_CELLS='eco2_*' ECO_OUTPUT=$(@D) $(ECO_OPENROAD) $(ECO_FLOW)/route_round.tcl > $(@D)/logs/round.log 2>&1
+	  ECO_PATCH_CELLS='*' ECO_OUTPUT=$(@D) $(ECO_OPENROAD) $(ECO_FLOW)/route_round.tcl > $(@D)/logs/round.log 2>&1
 
 # The revision's database under the name that its sign-off reads
 $(ECO2_OUT)/rxe_cluster.odb: $(ECO2_OUT)/final.odb
@@ -299,14 +302,14 @@ $(ECO2_OUT)/reports/cells.txt: $(ECO2_OUT)/final.odb checks/eco_cells.py
 # Arbiter paths at SS, base and revision, each with its own engine views
 ECO2_BASE_ENGINE_VIEWS ?= $(ECO_BASE)/views
 
-$(ECO2_OUT)/reports/arbiter_slack.txt: $(ECO2_OUT)/final.odb $(ECO_FLOW)/arbiter_slack.tcl
+$(ECO2_OUT)/reports/arbiter_slack.txt: $(ECO2_OUT)/final.odb $(ECO_FLOW)/arbiter_slack.tcl $(ECO_FLOW)/level.tcl
 	rm -f $@.new
-	ECO_SLACK_LABEL=base ECO_SLACK_ODB=$(ECO_CLUSTER_BASE)/final.odb ECO_SLACK_SPEF=$(ECO_CLUSTER_BASE)/final.spef \
-	  ENGINE_LIB_SLOW=$(ECO2_BASE_ENGINE_VIEWS)/rxe_engine_SS.lib CLUSTER_SDC='$(CLUSTER_SDC)' ECO_SLACK_REPORT=$@.new \
+	$(ECO2_ROUND_ENV) ENGINE_LIB_SLOW=$(ECO2_BASE_ENGINE_VIEWS)/rxe_engine_SS.lib \
+	  ENGINE_LIB_FAST=$(ECO2_BASE_ENGINE_VIEWS)/rxe_engine_FF.lib ECO_SLACK_LABEL=base \
+	  ECO_SLACK_ODB=$(ECO_CLUSTER_BASE)/final.odb ECO_SLACK_SPEF=$(ECO_CLUSTER_BASE)/final.spef ECO_SLACK_REPORT=$@.new \
 	  $(ECO_OPENROAD) $(ECO_FLOW)/arbiter_slack.tcl > $(ECO2_OUT)/logs/arbiter_slack.log 2>&1
-	ECO_SLACK_LABEL=eco2 ECO_SLACK_ODB=$(ECO2_OUT)/final.odb ECO_SLACK_SPEF=$(ECO2_OUT)/final.spef \
-	  ENGINE_LIB_SLOW=$(ECO2_ENGINE_VIEWS)/rxe_engine_SS.lib CLUSTER_SDC='$(CLUSTER_SDC)' ECO_SLACK_REPORT=$@.new \
-	  $(ECO_OPENROAD) $(ECO_FLOW)/arbiter_slack.tcl >> $(ECO2_OUT)/logs/arbiter_slack.log 2>&1
+	$(ECO2_ROUND_ENV) ECO_SLACK_LABEL=eco2 ECO_SLACK_ODB=$(ECO2_OUT)/final.odb ECO_SLACK_SPEF=$(ECO2_OUT)/final.spef \
+	  ECO_SLACK_REPORT=$@.new $(ECO_OPENROAD) $(ECO_FLOW)/arbiter_slack.tcl >> $(ECO2_OUT)/logs/arbiter_slack.log 2>&1
 	mv $@.new $@
 
 # Sign-off's equivalence with the revised top's synthesis and the frozen items against the base

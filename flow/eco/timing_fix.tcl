@@ -2,13 +2,25 @@
 # delay cell in front of each endpoint that misses hold at the fast corner, on the extracted wires of the last round
 
 # Setup
-# Only the patch's cells (names matching ECO_PATCH_CELLS) change: on the worst path, each of them in turn takes the
-# drive strength or threshold flavour of its function that gives the best slack, until the paths meet the margin or
-# no swap helps. The resizer is not used, because each of its swaps went to the global router's incremental update
-# on this database, which crashed (a segfault in GlobalRouter::addDirtyNet). The worst path is taken over all path
-# groups, since the top has several.
+# Only logic cells whose names match one of the patterns of ECO_PATCH_CELLS change, never a register or a clock gate:
+# on the worst path, each of them in turn takes the drive strength or threshold flavour of its function that gives
+# the best slack, until the paths meet the margin or no swap helps. The resizer is not used, because each of its
+# swaps went to the global router's incremental update on this database, which crashed (a segfault in
+# GlobalRouter::addDirtyNet). The worst path is taken over all path groups, since the top has several.
 set setup_margin 5.0
 set patch_pattern $::env(ECO_PATCH_CELLS)
+
+proc sizable {name master} {
+  if {[string match SDF* $master] || [string match ICG* $master]} {
+    return 0
+  }
+  foreach pattern $::patch_pattern {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 
 proc worst_setup {} {
   set path [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] 0]
@@ -42,8 +54,9 @@ for {set round 0} {$round < 40} {incr round} {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin direction] eq "output"} {
-      set name [get_full_name [get_cells -of_objects $pin]]
-      if {[string match $patch_pattern $name] && $name ni $names} {
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[sizable $name [get_property $cell ref_name]] && $name ni $names} {
         lappend names $name
       }
     }
