@@ -5,63 +5,111 @@
 set -u
 cd "$(dirname "$0")/.."
 
-threads=${SIGNOFF_THREADS:-8}
+# Each sign-off run takes SIGNOFF_THREADS cores, and at most SIGNOFF_PARALLEL of them run at once. The own checks run
+# beside them, one chain for the base and one for each revision.
+threads=${SIGNOFF_THREADS:-4}
+parallel=${SIGNOFF_PARALLEL:-3}
 # SIGNOFF_RECORD=1 renews runs/signoff.csv after a change that moves the main figures
 record=()
 if [[ "${SIGNOFF_RECORD:-0}" == 1 ]]; then
     record=(--record)
 fi
 logs=build/signoff/logs
-mkdir -p "$logs"
-summary=()
-status=0
+results=$logs/results
+rm -rf "$results"
+mkdir -p "$results"
 
-# Sign-off of the base and of each revision, the engine ahead of the cluster that reads its verdict
-for design in rxe_engine rxe_cluster rxe_engine_eco1 rxe_cluster_eco1 rxe_engine_eco2 rxe_cluster_eco2; do
+# $1: configuration name. Writes its summary line to the results folder.
+sign_off() {
+    local design=$1 verdict
     signoff run "signoff/$design.toml" -j "$threads" "${record[@]}" --out "build/signoff/$design" > "$logs/$design.log" 2>&1
     verdict=$(grep -E '^SIGNOFF ' "$logs/$design.log" | tail -n 1)
-    summary+=("$design: ${verdict:-no verdict, see $logs/$design.log}")
-    if [[ "$verdict" != "SIGNOFF PASS "* ]]; then
-        status=1
-    fi
-done
+    echo "$design: ${verdict:-no verdict, see $logs/$design.log}" > "$results/$design"
+}
 
-# Own checks
-for target in own-checks scan-shift four-state-reset check-feed-drop; do
-    if make --no-print-directory "$target" > "$logs/$target.log" 2>&1; then
-        summary+=("$target: passed")
+# $1: label, then make's target and arguments
+own_check() {
+    local label=$1
+    shift
+    if make --no-print-directory "$@" > "$logs/$label.log" 2>&1; then
+        echo "$label: passed" > "$results/$label"
     else
-        summary+=("$target: FAILED (see $logs/$target.log)")
-        status=1
+        echo "$label: FAILED (see $logs/$label.log)" > "$results/$label"
     fi
-done
+}
 
-# Own checks of each revision on its own netlists and SPEF. The ECO reserve belongs to the base, which the
-# revisions spend, so it is left out here.
-eco1=build/eco_flow/eco1
-eco2=build/eco_flow/eco2
-declare -A engine_of=([eco1]=$eco1 [eco2]=$eco1)
-declare -A cluster_of=([eco1]=build/rxe_cluster [eco2]=$eco2)
-declare -A cluster_odb_of=([eco1]=build/rxe_cluster/final.odb [eco2]=$eco2/rxe_cluster.odb)
-for revision in eco1 eco2; do
-    engine=${engine_of[$revision]}
-    cluster=${cluster_of[$revision]}
-    paths=(CHECKS_BUILD="build/checks_$revision" SIM_BUILD="build/checks_sim_$revision"
-           CHECKS_ENGINE_NETLIST="$engine/final.v" CHECKS_ENGINE_SPEF="$engine/final.spef"
-           CHECKS_ENGINE_ODB="$engine/final.odb"
-           CHECKS_CLUSTER_NETLIST="$cluster/final.v" CHECKS_CLUSTER_SPEF="$cluster/final.spef"
-           CHECKS_CLUSTER_ODB="${cluster_odb_of[$revision]}"
-           SIM_ENGINE_NETLIST="$engine/final.v" SIM_CLUSTER_NETLIST="$cluster/final.v")
+# $@: configuration names, run at most $parallel at a time. Called in a subshell, so that only its own runs count.
+sign_off_group() {
+    local design
+    for design in "$@"; do
+        while (( $(jobs -rp | wc -l) >= parallel )); do
+            wait -n
+        done
+        sign_off "$design" &
+    done
+    wait
+}
+
+# Own checks of the base
+base_checks() {
+    local target
+    for target in own-checks scan-shift four-state-reset check-feed-drop; do
+        own_check "$target" "$target"
+    done
+}
+
+# Own checks of each revision on its own netlists and SPEF. The ECO reserve belongs to the base, which the revisions
+# spend, so it is left out here.
+revision_checks() {
+    local revision=$1 engine cluster cluster_odb target
+    local eco1=build/eco_flow/eco1 eco2=build/eco_flow/eco2
+    if [[ $revision == eco1 ]]; then
+        engine=$eco1 cluster=build/rxe_cluster cluster_odb=build/rxe_cluster/final.odb
+    else
+        engine=$eco1 cluster=$eco2 cluster_odb=$eco2/rxe_cluster.odb
+    fi
+    local paths=(CHECKS_BUILD="build/checks_$revision" SIM_BUILD="build/checks_sim_$revision"
+                 CHECKS_ENGINE_NETLIST="$engine/final.v" CHECKS_ENGINE_SPEF="$engine/final.spef"
+                 CHECKS_ENGINE_ODB="$engine/final.odb"
+                 CHECKS_CLUSTER_NETLIST="$cluster/final.v" CHECKS_CLUSTER_SPEF="$cluster/final.spef"
+                 CHECKS_CLUSTER_ODB="$cluster_odb"
+                 SIM_ENGINE_NETLIST="$engine/final.v" SIM_CLUSTER_NETLIST="$cluster/final.v")
     for target in check-flat-timing check-insertion-delay check-slvt-share check-utilization-channels check-clock-slew \
                   scan-shift four-state-reset-engine four-state-reset-cluster; do
-        if make --no-print-directory "$target" "${paths[@]}" > "$logs/${revision}_$target.log" 2>&1; then
-            summary+=("$revision $target: passed")
-        else
-            summary+=("$revision $target: FAILED (see $logs/${revision}_$target.log)")
-            status=1
-        fi
+        own_check "${revision}_$target" "$target" "${paths[@]}"
     done
-done
+}
 
-printf '%s\n' "${summary[@]}"
+base_checks &
+checks_base=$!
+revision_checks eco1 &
+checks_eco1=$!
+revision_checks eco2 &
+checks_eco2=$!
+
+# The engines ahead of the clusters, whose levels check reads the engine's verdict
+( sign_off_group rxe_engine rxe_engine_eco1 rxe_engine_eco2 )
+( sign_off_group rxe_cluster rxe_cluster_eco1 rxe_cluster_eco2 )
+wait "$checks_base" "$checks_eco1" "$checks_eco2"
+
+# Summary in a fixed order
+status=0
+for name in rxe_engine rxe_cluster rxe_engine_eco1 rxe_cluster_eco1 rxe_engine_eco2 rxe_cluster_eco2 \
+            own-checks scan-shift four-state-reset check-feed-drop \
+            eco1_check-flat-timing eco1_check-insertion-delay eco1_check-slvt-share eco1_check-utilization-channels \
+            eco1_check-clock-slew eco1_scan-shift eco1_four-state-reset-engine eco1_four-state-reset-cluster \
+            eco2_check-flat-timing eco2_check-insertion-delay eco2_check-slvt-share eco2_check-utilization-channels \
+            eco2_check-clock-slew eco2_scan-shift eco2_four-state-reset-engine eco2_four-state-reset-cluster; do
+    if [[ ! -f $results/$name ]]; then
+        echo "$name: no result"
+        status=1
+        continue
+    fi
+    line=$(cat "$results/$name")
+    echo "$line"
+    case $line in
+        *": SIGNOFF PASS "*|*": passed") ;;
+        *) status=1 ;;
+    esac
+done
 exit "$status"
