@@ -30,32 +30,45 @@ in ``runs/signoff.csv``). Timing that touches the SRAMs rests on their typical-o
        unchanged. Setup +17.1 ps, hold +2.3 ps. The counter paths fell from +206.9 to +52.0 ps.
    * - ECO 1
      - cluster
-     - not signed off
-     - The base top with the revised engine in its stream and views, 0 cells added or moved at the top. Its run
-       carries the base top's open items and, in addition, took the engines' power from Liberty alone (3.4 mW for the
-       whole cluster against 256.2 mW in the base run), so its power and drop checks passed without the engines'
-       current and mean nothing. The sign-off takes a hardened block's power from that block's own run, and did not
-       take the revised engine's run (``rxe_engine-eco1``) as that; the configuration can give it with
-       ``power.macro_mw`` and does not yet. For the same reason its levels check failed ("no run of its own has
-       judged this GDS"), although the revised engine's own run reads SIGNOFF PASS on that GDS. The frozen check
-       cannot compare a database with its own byte copy (a ``tool:`` row). Verdict of that run: SIGNOFF FAIL (26
-       passed; frozen, slack, electrical and levels failed; the slack and electrical rows for the revision were
-       added to the pending list after it had started).
+     - SIGNOFF OPEN (26 pass)
+     - The base top with the revised engine in its stream and views, 0 cells added or moved at the top. The
+       configuration names the revised engine's own sign-off run, so the levels check takes it, and power counts each
+       engine from that run (256.2 mW for the cluster). Open: the base top's three items (setup -27.3 ps on the
+       test-mode ``rst_n`` path, the pin at 460.6 ps, the drop run's model of the engines) and the frozen check, which
+       cannot judge a database against its own byte copy (a ``tool:`` row, tried again with signoff 1.6d; the own
+       count ``checks/eco_cells.py`` reads 0 cells changed at the top). The own checks on this revision's netlists
+       read as the base's: scan shift through 4 and 36 chains and both four-state resets pass, flat setup -1.5 ps in
+       func and -37.4 / -28.7 ps in capture / shift, insertion 658.0 ps and skew 104.5 ps.
    * - ECO 2
      - engine
-     - not run
-     - The engine of ECO 1 unchanged.
+     - SIGNOFF PASS (29 pass)
+     - The engine of ECO 1, unchanged, judged with the revision's sources. Its frozen items are change order 1's
+       against the base engine (pins, pin order, outline and the clock tree apart from the four new flops), since the
+       check cannot judge a database against itself.
    * - ECO 2
      - cluster
-     - not run
-     - The top's script (urgent flags in the arbiter) was being written on an earlier routed top and was not applied
-       to this one.
+     - not signed off
+     - ``make eco2-cluster`` (ECO scripts of commit 752af1d) runs end to end on the seventh-pass top: 98 cells added and 3 resized or moved (limit
+       400), 641 nets rerouted, 19,111 held nets unchanged, 0 router markers, and sign-off's equiv and frozen checks
+       pass. Setup does not close: the grant paths read -262.8 ps at SS (base +11.3 ps), since the patch puts about
+       210 ps on the root of ``grant[4]`` and the base keeps 11.3 ps of the 100 ps reserve. A second attempt (patch
+       mapped for its load, inverters reused, every failing endpoint sized) read -163.6 ps, but its rounds routed 63
+       clock nets afresh and the slices' clock arrived 68 ps later, which cost hold (-13.8 ps at FF). The full
+       sign-off was not run.
 
 Change order 1 on the routed engine first left two shorts that the route round's own router had not flagged: a via of
 a rerouted net on a held net's M2 wire (``net1040`` and ``u_config/_00844_`` on ``u_tail_array/_01404_``). The
 sign-off's routing check found them. The ECO stage now runs that check after its rounds and routes the named nets
 again in one more round (``flow/eco/mend_round.sh``), which cleared both in 3.4 minutes.
 
-Not checked: change order 2 at either level, the hand-off of each revision built in one run (``make handoff``), the
-own checks on the revisions, and release 1.0. The engine's final stage shares the ECO round's scripts, which have
-changed since the sixth pass was built, and has not been run again with them.
+The engine's final stage shares the ECO round's scripts, which changed after the sixth pass was built. It was run
+again with the scripts of commit 752af1d in a scratch folder at the flow's 8 threads: the final database, DEF and
+netlist came out byte for byte the same as the signed-off engine's, and the SPEF differed only in its date line.
+The same commit made the cluster's closure rounds also route afresh the nets over resized cells, and two rounds of it
+on the seventh pass's finished database read func setup -119.4 ps (seventh pass +10.8 ps), with 198 held nets let go
+in the second round and 29 of them more than 20% longer. Its reset-pin change to the rounds' constraints had no effect,
+since OpenSTA neither removes nor replaces an input delay given against a reference pin. Both files are back at the
+state that built the seventh pass, whose final-stage inputs now hash as they did then.
+
+Not checked: change order 2's timing closure and its full sign-off at the top, the hand-off of the revisions
+(``make handoff-eco1``, ``handoff-eco2``; the base's hand-off ran), and release 1.0.

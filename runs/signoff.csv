@@ -24,7 +24,7 @@ rxe_cluster-eco1,exceptions,14
 rxe_cluster-eco1,hold_slack_ns,0.00473
 rxe_cluster-eco1,max_delays_ns,1.25
 rxe_cluster-eco1,period_ns,1.25
-rxe_cluster-eco1,power_mw,3.37749
+rxe_cluster-eco1,power_mw,256.235
 rxe_cluster-eco1,setup_slack_ns,-0.027261
 rxe_cluster-eco1,synth_cells,13275
 rxe_cluster-eco1,timed_endpoints,25958
@@ -57,3 +57,17 @@ rxe_engine-eco1,setup_slack_ns,0.017094
 rxe_engine-eco1,synth_cells,25890
 rxe_engine-eco1,timed_endpoints,33333
 rxe_engine-eco1,wire_length_um,203722
+rxe_engine-eco2,bench_bytes_per_cycle,7.99
+rxe_engine-eco2,bench_cycles,12271
+rxe_engine-eco2,cell_area_um2,4148.86
+rxe_engine-eco2,core_area_um2,17595.3
+rxe_engine-eco2,die_area_um2,18176.4
+rxe_engine-eco2,excepted_endpoints,0
+rxe_engine-eco2,exceptions,1
+rxe_engine-eco2,hold_slack_ns,0.002492
+rxe_engine-eco2,period_ns,1.25
+rxe_engine-eco2,power_mw,31.6072
+rxe_engine-eco2,setup_slack_ns,0.017094
+rxe_engine-eco2,synth_cells,25890
+rxe_engine-eco2,timed_endpoints,33333
+rxe_engine-eco2,wire_length_um,203722

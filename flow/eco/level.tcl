@@ -41,11 +41,9 @@ switch -- $eco_level {
     proc eco_read_corners {} {
       read_libraries
     }
-    # read_sdc adds to the constraints already read, so the reset pins' exceptions and input delays of the last mode
-    # go first. Left in place, the test modes' input delay of 4 ns on presetn made func read -3.4 ns.
+    # read_sdc adds to the exceptions already read, so the reset pins' exceptions of the last mode go first
     proc eco_read_sdc {mode} {
       unset_path_exceptions -from [get_ports {rst_n presetn}]
-      unset_input_delay [get_ports {rst_n presetn}]
       read_constraints $mode
     }
     proc eco_set_rc {} {

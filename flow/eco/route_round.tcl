@@ -145,14 +145,13 @@ set pin_changes $rerouted
 
 # Nets over the new cells
 # A held wire on M2 over a new cell's pins leaves it no access point. In the top's spine most sites lie under such
-# wires, so with ECO_CLEAR_MARGIN (um) set, every net with an M2 wire or a via to M2 within that margin of a new or
-# resized cell is routed afresh too. These nets count as held nets let go. Resized cells need it as well: three
-# wider ones left a timing round with 5 markers.
+# wires, so with ECO_CLEAR_MARGIN (um) set, every net with an M2 wire or a via to M2 within that margin of a new cell
+# is routed afresh too. These nets count as held nets let go.
 set cleared {}
 if {[info exists ::env(ECO_CLEAR_MARGIN)] && $::env(ECO_CLEAR_MARGIN) ne ""} {
   set margin [expr {round($::env(ECO_CLEAR_MARGIN) * [$block getDbUnitsPerMicron])}]
   set boxes {}
-  foreach name $free_cells {
+  foreach name $new_cells {
     set box [[$block findInst $name] getBBox]
     lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] \
       [expr {[$box yMax] + $margin}]]
@@ -195,7 +194,7 @@ if {[info exists ::env(ECO_CLEAR_MARGIN)] && $::env(ECO_CLEAR_MARGIN) ne ""} {
   odb::delete_dbWirePath $path
   odb::delete_dbWirePathShape $path_shape
   lappend rerouted {*}$cleared
-  round_log "nets over the new and resized cells: [llength $cleared] within $::env(ECO_CLEAR_MARGIN) um, routed afresh"
+  round_log "nets over the new cells: [llength $cleared] within $::env(ECO_CLEAR_MARGIN) um, routed afresh"
 }
 
 # Route of those nets alone, in passes of their own sessions
