@@ -189,6 +189,26 @@ SRAMs' typical-only view with a 10% derate, so its slacks are estimates.
      - 0 router markers, SIGNOFF PASS
      - 175 cells added (limit 300)
      - `Closure record <closure.rst>`_
+   * - change order 1 at the top with the engine's own run named, full sign-off
+     - cluster, ECO 1
+     - final database, sign-off
+     - +10.8 (func); -27.3 (test-mode rst_n)
+     - -27.3
+     - +4.7
+     - 0
+     - 0 router markers, SIGNOFF OPEN
+     - 0 cells at the top; 1 pin over 320 ps
+     - `Closure record <closure.rst>`_
+   * - change order 2 at the engine (change order 1's layout), full sign-off
+     - engine, ECO 2
+     - final database, sign-off
+     - +17.1
+     - 0
+     - +2.5
+     - 0
+     - 0 router markers, SIGNOFF PASS
+     - 175 cells added (limit 300)
+     - `Closure record <closure.rst>`_
 
 Other records: `Engine size against the tail state count <engine_tail_states.rst>`_,
 `Testbench, mutants and coverage <bench.rst>`_, `Sign-off on the placed databases <cluster_signoff_placed.rst>`_ and

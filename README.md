@@ -14,24 +14,30 @@ The specification is in `doc/spec.rst`, the ports and registers in `doc/interfac
 
 ## Status
 
-Figures below come from the runs recorded in `runs/signoff.csv` (`signoff run --record`), built by the flows of commit
-341f03b, on which `.ci/run` passed 12 of 12 steps. The SRAMs have a typical-only timing view, so every timing figure
-that touches them is an estimate.
+Figures below come from the runs recorded in `runs/signoff.csv` (`signoff run --record`). The base was built by the
+flows of commit 341f03b, whose closure scripts commit d1e66bb holds again; the revisions' runs are those of commit
+d1e66bb, on which `.ci/run` passed. The SRAMs have a typical-only timing view, so every timing figure that touches
+them is an estimate.
 
 - The engine (`rxe_engine`) is signed off: its sixth pass (engine flow of commit 9117fae) reads SIGNOFF PASS with 28
-  checks, and the project's own checks on it pass.
+  checks, and the project's own checks on it pass. Its final stage, run again with the current round scripts, gives
+  the same database byte for byte.
 - The cluster (`rxe_cluster`) is routed and extracted around that engine (seventh pass, run record "Cluster, seventh
   pass"), and reads SIGNOFF OPEN: 26 checks pass. Three items stay open, each in `signoff/pending` with its figure and
   its cause: setup -27.3 ps at SS on the test-mode `rst_n` path into the core reset's copy on `pclk` (capture and shift only,
   after three attempts), one pin at 460.6 ps against the 320 ps transition limit, and the drop run (a `tool:` row,
-  for which `make check-feed-drop` reads 0.97% VDD and 1.71% VSS with the engines' current spread over their straps).
+  tried again with signoff 1.6d, for which `make check-feed-drop` reads 0.97% VDD and 1.71% VSS with the engines'
+  current spread over their straps).
 - Change order 1 is applied by script to the signed-off engine (`make eco1-engine`) and reads SIGNOFF PASS with 29
-  checks at the engine. Its cluster, the base top with the revised engine, reads SIGNOFF FAIL: the sign-off did not take the
-  revised engine's passing run as the block's own (levels), so its power and drop runs also left the engines' power
-  out, and the base top's open items failed for want of rows of its own; see the closure record (`runs/closure.rst`).
-- The project's own checks on the cluster fail three items: insertion 658.0 ps and skew 104.6 ps (flat), flat setup
-  -2.3 ps in func on `m_evt_ready`, and the arbiter's ECO reserve at +12.1 ps against 100 ps.
-- Change order 2 on the routed top, the hand-off of each revision built in one run, and release 1.0 are not done.
+  checks at the engine. Its cluster, the base top with the revised engine, reads SIGNOFF OPEN with 26 checks passing:
+  the base top's three items and the frozen check, which cannot judge the top's database against its own byte copy
+  (a `tool:` row). Change order 2 at the engine, the same layout, reads SIGNOFF PASS with 29 checks.
+- The project's own checks on the cluster fail three items, on the base and on change order 1 alike: insertion 658.0
+  ps and skew 104.6 ps (flat), flat setup -2.3 ps in func on `m_evt_ready`, and the arbiter's ECO reserve at +12.1 ps
+  against 100 ps. Scan shift through all 36 chains and the four-state reset pass on both.
+- Change order 2 at the top runs end to end by script (`make eco2-cluster`: 101 of 400 cells, 0 router markers, equiv
+  and frozen pass) but does not meet timing: the grant paths read -262.8 ps at SS, since the base holds 11.3 ps of the
+  arbiter's 100 ps reserve. Its full sign-off, the hand-off of the revisions and release 1.0 are not done.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -45,7 +51,7 @@ that touches them is an estimate.
 | transition | 320 ps | engine met; cluster one pin at 460.6 ps | open at the cluster |
 | DRC, LVS, routing | clean | both levels clean, 0 router markers | met |
 | throughput | 7.84 bytes/cycle | 7.99 | met in RTL simulation |
-| scan shift, four-state reset | every chain, no unknown control output | engine 4 chains and both resets pass; on the cluster's seventh pass the scan simulation of its 36 chains did not finish within this run, and the four-state reset was not run | met at the engine, not read at the cluster |
+| scan shift, four-state reset | every chain, no unknown control output | engine 4 chains, cluster 36 chains, both resets pass at both levels (base and change order 1) | met |
 | mutants, both levels | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | met |
 | coverage, lines and branches | 90% | 99.5% and 99.5% (engine), in CI | met |
 | ECO reserve | 100 ps, 10% free sites, leaf room | engine counters +201.1 ps, 64.5% free, room; cluster arbiter +12.1 ps | met at the engine, open at the cluster |
