@@ -51,10 +51,13 @@ in ``runs/signoff.csv``). Timing that touches the SRAMs rests on their typical-o
      - ``make eco2-cluster`` (ECO scripts of commit 752af1d) runs end to end on the seventh-pass top: 98 cells added and 3 resized or moved (limit
        400), 641 nets rerouted, 19,111 held nets unchanged, 0 router markers, and sign-off's equiv and frozen checks
        pass. Setup does not close: the grant paths read -262.8 ps at SS (base +11.3 ps), since the patch puts about
-       210 ps on the root of ``grant[4]`` and the base keeps 11.3 ps of the 100 ps reserve. A second attempt (patch
-       mapped for its load, inverters reused, every failing endpoint sized) read -163.6 ps, but its rounds routed 63
-       clock nets afresh and the slices' clock arrived 68 ps later, which cost hold (-13.8 ps at FF). The full
-       sign-off was not run.
+       210 ps on the root of ``grant[4]`` and the base keeps 11.3 ps of the 100 ps reserve. Two further attempts, whose
+       scripts are not in the repository, mapped the patch for a 10 fF load, let it read the routed complements of
+       old nets, and sized the failing endpoints one by one with repeaters on long two-pin wires: -163.6 ps, with 63
+       clock nets routed afresh and the slices' clock 68 ps later (hold -13.8 ps at FF), then -165.6 ps with no clock
+       net touched (hold +3.1 ps, 308 cells counted). The worst path then runs from an urgent flag through an
+       inverter and an AND5x1 (57 ps each), the grant multiplexer, the old grant buffers and two data-multiplexer
+       wires of 83 and 127 ps. The full sign-off was not run.
 
 Change order 1 on the routed engine first left two shorts that the route round's own router had not flagged: a via of
 a rerouted net on a held net's M2 wire (``net1040`` and ``u_config/_00844_`` on ``u_tail_array/_01404_``). The

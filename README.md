@@ -37,7 +37,7 @@ them is an estimate.
   against 100 ps. Scan shift through all 36 chains and the four-state reset pass on both.
 - Change order 2 at the top runs end to end by script (`make eco2-cluster`: 101 of 400 cells, 0 router markers, equiv
   and frozen pass) but does not meet timing: the grant paths read -262.8 ps at SS, since the base holds 11.3 ps of the
-  arbiter's 100 ps reserve. Its full sign-off, the hand-off of the revisions and release 1.0 are not done.
+  arbiter's 100 ps reserve; two further attempts, not in the repository, reached -165.6 ps. Its full sign-off, the hand-off of the revisions and release 1.0 are not done.
 
 | target | specification | measured | state |
 |---|---|---|---|
