@@ -16,8 +16,8 @@ The specification is in `doc/spec.rst`, the ports and registers in `doc/interfac
 
 Figures below come from the runs recorded in `runs/signoff.csv` (`signoff run --record`). The base was built by the
 flows of commit 341f03b, whose closure scripts commit d1e66bb holds again; the revisions' runs are those of commit
-d1e66bb, on which `.ci/run` passed. The SRAMs have a typical-only timing view, so every timing figure that touches
-them is an estimate.
+d1e66bb. `.ci/run` passed on commit 499e1b1, and later commits change only records and this file. The SRAMs have
+a typical-only timing view, so every timing figure that touches them is an estimate.
 
 - The engine (`rxe_engine`) is signed off: its sixth pass (engine flow of commit 9117fae) reads SIGNOFF PASS with 28
   checks, and the project's own checks on it pass. Its final stage, run again with the current round scripts, gives
