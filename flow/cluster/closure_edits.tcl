@@ -42,11 +42,46 @@ dict for {net_name pins} $slow_loads {
 }
 
 # Setup, in every mode
-# Each logic cell of the worst path in turn takes the drive strength of its function that gives the best slack,
-# until the paths meet the margin or no swap helps. Registers, clock gates and the clock tree keep their cells.
+# Each logic cell of the worst path in turn takes the drive strength of its function that gives the path's endpoint
+# the best slack, until the paths meet the margin or no swap helps. Registers, clock gates and the clock tree keep
+# their cells. A swap is kept only if neither the reserve paths nor the others fall below the margin or their worst
+# before, and no load of the cell's nets goes over 290 ps of slew.
 proc worst_setup {} {
   set path [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] 0]
   return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+}
+
+# Worst slack of the arbiter's reserve endpoints and of every other endpoint, through the path group of the first
+proc group_slacks {} {
+  set reserve 1e9
+  set other 1e9
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {[dict exists $::reserve_endpoints [get_full_name [get_property $path endpoint]]]} {
+      set reserve [expr {min($reserve, $slack)}]
+    } else {
+      set other [expr {min($other, $slack)}]
+    }
+  }
+  return [list $reserve $other]
+}
+
+proc endpoint_slack {pin} {
+  set path [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0]
+  return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+}
+
+proc worst_load_slew {cell} {
+  set worst 0.0
+  foreach net [get_nets -quiet -of_objects [get_pins -of_objects $cell]] {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
 }
 
 proc same_function {master} {
@@ -63,15 +98,17 @@ proc same_function {master} {
   return $masters
 }
 
-proc size_for_setup {mode margin} {
+proc size_for_setup {mode margin limit {gain 0.1}} {
   set swaps 0
-  for {set round 0} {$round < 40} {incr round} {
-    set worst [worst_setup]
-    if {$worst >= $margin} {
+  while {$swaps < $limit} {
+    # The path is read out before any other search, which leaves its objects stale
+    set path [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq "" || [get_property $path slack] >= $margin} {
       break
     }
-    set path [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] 0]
-    set names {}
+    set endpoint [get_property $path endpoint]
+    set before [get_property $path slack]
+    set cells {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       set cell [get_cells -quiet -of_objects $pin]
@@ -80,101 +117,151 @@ proc size_for_setup {mode margin} {
       }
       set name [get_full_name $cell]
       if {[regexp {^(SDFH|DFF|ICG|DHL|DLL)} [get_property $cell ref_name]] || [string match clk* $name]
-          || $name in $names} {
+          || $name in [lmap known $cells {get_full_name $known}]} {
         continue
       }
-      lappend names $name
+      lappend cells $cell
     }
-    set best [list $worst "" ""]
-    foreach name $names {
-      set cell [get_cells $name]
+    lassign [group_slacks] reserve other
+    set reserve_floor [expr {min($reserve, $margin)}]
+    set other_floor [expr {min($other, $margin)}]
+    set best [list $before "" ""]
+    foreach cell $cells {
       set current [get_property $cell ref_name]
+      set slew_limit [expr {max(290.0, [worst_load_slew $cell])}]
       foreach master [same_function $current] {
         if {$master eq $current} {
           continue
         }
         replace_cell $cell [lindex [get_lib_cells */$master] 0]
-        set slack [worst_setup]
-        if {$slack > [lindex $best 0] + 0.1} {
-          set best [list $slack $name $master]
+        set slack [endpoint_slack $endpoint]
+        if {$slack > [lindex $best 0] + 0.1 && $slack >= $before + $gain} {
+          lassign [group_slacks] reserve_after other_after
+          if {$reserve_after >= $reserve_floor && $other_after >= $other_floor
+              && [worst_load_slew $cell] <= $slew_limit} {
+            set best [list $slack $cell $master]
+          }
         }
         replace_cell $cell [lindex [get_lib_cells */$current] 0]
       }
     }
-    lassign $best slack name master
-    if {$name eq ""} {
+    lassign $best slack cell master
+    if {$cell eq ""} {
       break
     }
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
     incr swaps
-    puts [format "closure: %s mode, %s to %s, worst setup %.1f -> %.1f ps" $mode $name $master $worst $slack]
+    puts [format "closure: %s mode, %s to %s, %s %.1f -> %.1f ps" $mode [get_full_name $cell] $master \
+      [get_full_name $endpoint] $before $slack]
   }
   puts [format "closure: %s mode, %d swaps, worst setup %.1f ps" $mode $swaps [worst_setup]]
 }
 
-# A driver far from one load of the worst path gets a copy beside that load, which takes the load over. In the
-# seventh pass the test-mode rst_n reached the core reset's copy on pclk through the reset tree's first inverter,
-# which stood 50 um east of the copy, and came back along the spine (-32.2 ps in capture and shift).
-proc clone_far_driver {mode} {
+# Test-mode reset into the core reset's copy on pclk
+# In capture and shift the tester drives rst_n 500 ps after the clock, and the crossing into the copy's first stage
+# is bounded by one functional period, which leaves about 120 ps from the pin. The test mux sits by the pin, and the
+# copy stood 55 um east by its pclk leaf, behind a buffer that also drives the core reset tree. So the mux logic of
+# that path is copied beside the pin for the first stage alone, and both stages, with the inverter between them, are
+# moved next to it. Buffers of the path are left out of the copy.
+proc copy_reset_path {margin} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set path [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack] 0]
-  if {$path eq ""} {
-    return 0
+  set first [get_cells u_reset_control.u_core_reset_to_apb.stage*]
+  set second [get_cells u_reset_control.u_core_reset_to_apb.q*]
+  if {[llength $first] != 1 || [llength $second] != 1} {
+    error "closure: the core reset's copy on pclk has [llength $first] first and [llength $second] second stages"
   }
-  # Only the endpoint's own driver is copied, so that the copy keeps the stronger upstream driver on its input wire.
-  # The copy of a buffer 104 um upstream had moved the long wire onto a weak AO21 (-87.4 ps once extracted).
-  set pins [lmap point [get_property $path points] {get_property $point pin}]
-  for {set index [expr {[llength $pins] - 2}]} {$index >= [llength $pins] - 2} {incr index -1} {
-    set driver_pin [lindex $pins $index]
-    set load_pin [lindex $pins [expr {$index + 1}]]
-    set driver_cell [get_cells -quiet -of_objects $driver_pin]
-    if {$driver_cell eq "" || [get_property $driver_pin direction] ne "output"
-        || [regexp {^(SDFH|DFF|ICG)} [get_property $driver_cell ref_name]]} {
+  set data_pin [get_pins -of_objects $first -filter "name == D"]
+  set path [lindex [find_timing_paths -path_delay max -scenes slow -from [get_ports rst_n] -to $data_pin] 0]
+  if {$path eq "" || [get_property $path slack] >= $margin} {
+    return
+  }
+  set slack [get_property $path slack]
+  set data [sta::sta_to_db_pin $data_pin]
+  if {[string match reset_copy* [[[[$data getNet] getFirstOutput] getInst] getName]]} {
+    return
+  }
+  # The points of an input path begin with the clock path of its reference register
+  set points [lmap point [get_property $path points] {get_property $point pin}]
+  set start [lsearch -exact [lmap pin $points {get_full_name $pin}] rst_n]
+  set pins [lmap pin [lrange $points [expr {$start + 1}] end] {sta::sta_to_db_pin $pin}]
+  set port_buffer [[lindex $pins 0] getInst]
+  lassign [$port_buffer getLocation] x y
+  set source [[lindex $pins 1] getNet]
+  set copies {}
+  for {set index 2} {$index < [llength $pins] - 1} {incr index 2} {
+    set input [lindex $pins $index]
+    set output [lindex $pins [expr {$index + 1}]]
+    set inst [$input getInst]
+    if {[$output getInst] ne $inst} {
+      error "closure: the rst_n path to [get_full_name $data_pin] does not pair its pins at [$inst getName]"
+    }
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       continue
     }
-    set net [get_nets -of_objects $driver_pin]
-    if {[llength [get_pins -of_objects $net -filter "direction == input"]] < 2} {
-      continue
-    }
-    set driver [sta::sta_to_db_inst $driver_cell]
-    set load [sta::sta_to_db_pin $load_pin]
-    lassign [$driver getLocation] driver_x driver_y
-    lassign [$load getAvgXY] found load_x load_y
-    if {abs($driver_x - $load_x) + abs($driver_y - $load_y) < 40 * $dbu} {
-      continue
-    }
-    set name [$driver getName]_copy
-    while {[$block findInst $name] ne "NULL"} {
-      append name _1
-    }
-    set copy [odb::dbInst_create $block [$driver getMaster] $name]
-    foreach iterm [$driver getITerms] {
+    set name reset_copy[llength $copies]
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        set net [expr {[[$iterm getMTerm] getName] eq [[$input getMTerm] getName] ? $source : [$iterm getNet]}]
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
       }
     }
-    set copy_net [odb::dbNet_create $block ${name}_net]
-    [$copy findITerm [[[sta::sta_to_db_pin $driver_pin] getMTerm] getName]] connect $copy_net
-    $load disconnect
-    $load connect $copy_net
-    $copy setLocation $load_x $load_y
+    set source [odb::dbNet_create $block ${name}_net]
+    [$copy findITerm [[$output getMTerm] getName]] connect $source
+    $copy setLocation $x $y
     $copy setPlacementStatus PLACED
-    puts [format "closure: %s mode, %s copied as %s beside %s (%.0f um away)" $mode [$driver getName] $name \
-      [get_full_name $load_pin] [expr {(abs($driver_x - $load_x) + abs($driver_y - $load_y)) / double($dbu)}]]
-    return 1
+    lappend copies "[$inst getName] as $name"
   }
-  return 0
+  if {![llength $copies]} {
+    error "closure: no logic cell on the rst_n path to [get_full_name $data_pin]"
+  }
+  $data disconnect
+  $data connect $source
+
+  set moved [list [sta::sta_to_db_inst $first] [sta::sta_to_db_inst $second]]
+  set second_driver [[[[sta::sta_to_db_pin [get_pins -of_objects $second -filter "name == D"]] getNet] getFirstOutput] \
+    getInst]
+  foreach iterm [$second_driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+        && [[[$iterm getNet] getFirstOutput] getInst] eq [lindex $moved 0]} {
+      lappend moved $second_driver
+    }
+  }
+  foreach inst $moved {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "closure: rst_n path at %.1f ps, %s beside %s, with %s moved there" $slack \
+    [join $copies ", "] [$port_buffer getName] [join [lmap inst $moved {$inst getName}] ", "]]
 }
 
+# Arbiter reserve
+# In func mode, once the plain constraints are met, the swaps read the 100 ps that the grant paths keep for change
+# order 2 as a setup uncertainty on the arbiter's clock pins, as repair does before routing, and in a path group of
+# their own. A resized cell's nets are routed again and come back a few percent longer, which costs 5 to 20 ps on
+# the spine's long wires, so a reserve swap must gain 10 ps at its endpoint. Swaps of 1 to 6 ps on m_evt_data[0]
+# had taken it from +31.0 to -7.6 ps once routed. The sizing stops at the first endpoint that no swap helps.
+set reserve_endpoints [dict create]
 foreach mode {func capture shift} {
   eco_read_sdc $mode
-  size_for_setup $mode 5.0
-  for {set copies 0} {$copies < 3 && [worst_setup] < 5.0} {incr copies} {
-    if {![clone_far_driver $mode]} {
-      break
+  if {$mode eq "capture"} {
+    copy_reset_path 5.0
+  }
+  if {$mode eq "func"} {
+    size_for_setup $mode 5.0 40
+    read_sdc $::reserve_sdc
+    set reserve_pins [get_pins -of_objects [get_cells -of_objects $::arbiter_reserve_pins] -filter "name == D"]
+    group_path -name arbiter_reserve -to $reserve_pins
+    foreach pin $reserve_pins {
+      dict set reserve_endpoints [get_full_name $pin] 1
     }
-    size_for_setup $mode 5.0
+    puts [format "closure: arbiter reserve before the swaps %.1f ps" [expr {[lindex [group_slacks] 0] + 100.0}]]
+    size_for_setup "$mode reserve" 5.0 40 10.0
+    puts [format "closure: arbiter reserve after the swaps %.1f ps" [expr {[lindex [group_slacks] 0] + 100.0}]]
+    unset_clock_uncertainty -setup -hold $::arbiter_reserve_pins
+    set reserve_endpoints [dict create]
+  } else {
+    size_for_setup $mode 5.0 40
   }
 }
 

@@ -59,7 +59,9 @@ cluster_inputs_global_route := $(CLUSTER_BUILD)/hash/cts $(CLUSTER_COMMON) $(CLU
 cluster_inputs_route := $(CLUSTER_BUILD)/hash/global_route $(CLUSTER_COMMON) $(CLUSTER_FLOW)/route.tcl
 # The closure rounds mend the final extraction's misses with new and resized cells, placed and routed alone while
 # every other wire stays as it is. The second round judges the first one's cells on their own extraction, since the
-# first reads its new nets from estimates. A third round made things worse (see the seventh pass's record). The
+# first reads its new nets from estimates. A third round made things worse (see the seventh pass's record). Nets that
+# had wires are routed again inside guides along them (ECO_GUIDE_REACH), and held nets move only where a router marker
+# names them, because nets cleared around the new cells and routed afresh came back up to 2.3 times as long. The
 # sign-off's routing check then reads the database, and a last round reroutes the nets of any marker it finds. Its
 # database becomes the final one.
 CLUSTER_CLOSURE_SCRIPTS = $(CLUSTER_FLOW)/closure_edits.tcl $(wildcard flow/eco/route_round.tcl flow/eco/route_pass.tcl \
@@ -107,7 +109,7 @@ $(CLUSTER_BUILD)/5_2_route.odb: $(CLUSTER_BUILD)/hash/route
 
 # $(1): input database without its extension, $(2): output folder, both under CLUSTER_BUILD
 cluster_closure = $(CLUSTER_ENV) ECO_LEVEL=cluster ECO_INPUT=$(CLUSTER_BUILD)/$(1).odb ECO_SPEF=$(CLUSTER_BUILD)/$(1).spef \
-  ECO_EDITS=$(CLUSTER_FLOW)/closure_edits.tcl ECO_OUTPUT=$(CLUSTER_BUILD)/$(2) ECO_CLEAR_MARGIN=0.2 \
+  ECO_EDITS=$(CLUSTER_FLOW)/closure_edits.tcl ECO_OUTPUT=$(CLUSTER_BUILD)/$(2) ECO_GUIDE_REACH=20 ECO_ROUTE_ITERATIONS=20 \
   ECO_THREADS=$(CLUSTER_THREADS) openroad -no_init -threads $(CLUSTER_THREADS) -exit flow/eco/route_round.tcl \
   > $(CLUSTER_BUILD)/logs/$(2).log 2>&1
 
@@ -118,7 +120,7 @@ $(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/hash/final
 	$(call cluster_closure,finished,closure)
 	$(call cluster_closure,closure/final,closure2)
 	$(CLUSTER_ENV) ECO_LEVEL=cluster ECO_THREADS=$(CLUSTER_THREADS) bash flow/eco/mend_round.sh signoff/rxe_cluster.toml \
-	  $(CLUSTER_BUILD)/closure2 -D layout=closure2/final
+	  $(CLUSTER_BUILD)/closure2 -D layout=$(shell realpath -m --relative-to=build/rxe_cluster $(CLUSTER_BUILD))/closure2/final
 	for kind in odb def v spef; do cp $(CLUSTER_BUILD)/closure2/final.$$kind $(CLUSTER_BUILD)/final.$$kind; done
 
 # GDS of the final DEF with the kit's cells, the engine left empty, and then the engine's own GDS put in by

@@ -193,3 +193,117 @@ proc release_wires {} {
   puts "release_wires: [dict size $held_wires] wires attached again"
   set held_wires {}
 }
+
+
+# Route guides from a net's old wire, for a net routed afresh in its own corridor: every GCell that one of its shapes
+# touches and the GCells beside them, on that shape's layer and on both layers of a via. A pin outside them is joined to the nearest one by an
+# L of GCells on M2 and M3, with every layer up to the ones there at the join. Routed afresh by the global router
+# instead, one in six of the spine's nets in a closure round grew by more than a fifth, some to 2.3 times, and went
+# over the slew limit. The guides are made only when every pin lies within reach GCells of the old wire, and the count of
+# guides is returned, or 0 when a pin lies farther.
+proc guide_grid {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "hold_wires: no GCell grid in the database for route guides"
+  }
+  set die [$block getDieArea]
+  set ::guide_xs [concat [lsort -integer [$grid getGridX]] [$die xMax]]
+  set ::guide_ys [concat [lsort -integer [$grid getGridY]] [$die yMax]]
+  set ::held_layers {}
+  set ::guide_levels {}
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    dict set ::held_layers [$layer getId] $layer
+    if {[$layer getRoutingLevel] > 0} {
+      dict set ::guide_levels [$layer getRoutingLevel] $layer
+    }
+  }
+}
+
+proc guide_cell {x y} {
+  return [list [expr {max(0, min([llength $::guide_xs] - 2, [lsearch -bisect -integer $::guide_xs $x]))}] \
+    [expr {max(0, min([llength $::guide_ys] - 2, [lsearch -bisect -integer $::guide_ys $y]))}]]
+}
+
+proc wire_guides {net reach} {
+  set cells {}
+  set levels {}
+  foreach shape [held_wire_shapes [$net getWire]] {
+    if {[lindex $shape 0] eq "via"} {
+      set via [lindex $shape 1]
+      set layers [list [$via getBottomLayer] [$via getTopLayer]]
+      lassign [lindex $shape 4] x1 y1 x2 y2
+    } else {
+      set layers [list [lindex $shape 1]]
+      lassign [lrange $shape 2 5] x1 y1 x2 y2
+    }
+    lassign [guide_cell $x1 $y1] first_i first_j
+    lassign [guide_cell $x2 $y2] last_i last_j
+    foreach layer $layers {
+      for {set i $first_i} {$i <= $last_i} {incr i} {
+        for {set j $first_j} {$j <= $last_j} {incr j} {
+          dict set cells [list [$layer getRoutingLevel] $i $j] 1
+          dict lappend levels "$i $j" [$layer getRoutingLevel]
+        }
+      }
+    }
+  }
+
+  # Pins outside the old wire
+  set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  foreach box $boxes {
+    lassign [guide_cell [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] pin_i pin_j
+    if {[dict exists $levels "$pin_i $pin_j"]} {
+      for {set level 2} {$level <= [tcl::mathfunc::max {*}[dict get $levels "$pin_i $pin_j"]]} {incr level} {
+        dict set cells [list $level $pin_i $pin_j] 1
+      }
+      continue
+    }
+    set nearest {}
+    dict for {cell -} $levels {
+      lassign $cell i j
+      set distance [expr {abs($i - $pin_i) + abs($j - $pin_j)}]
+      if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $i $j]
+      }
+    }
+    lassign $nearest distance join_i join_j
+    if {$distance > $reach} {
+      return 0
+    }
+    for {set i [expr {min($pin_i, $join_i)}]} {$i <= max($pin_i, $join_i)} {incr i} {
+      dict set cells [list 2 $i $pin_j] 1
+    }
+    for {set j [expr {min($pin_j, $join_j)}]} {$j <= max($pin_j, $join_j)} {incr j} {
+      dict set cells [list 3 $join_i $j] 1
+    }
+    dict set cells [list 3 $join_i $pin_j] 1
+    dict set cells [list 2 $pin_i $pin_j] 1
+    for {set level 2} {$level <= max(3, [tcl::mathfunc::max {*}[dict get $levels "$join_i $join_j"]])} {incr level} {
+      dict set cells [list $level $join_i $join_j] 1
+    }
+  }
+
+  # One GCell to each side, so that nets routed together in one corridor have room to pass
+  set last_i [expr {[llength $::guide_xs] - 2}]
+  set last_j [expr {[llength $::guide_ys] - 2}]
+  foreach key [dict keys $cells] {
+    lassign $key level i j
+    foreach {di dj} {-1 0 1 0 0 -1 0 1} {
+      if {$i + $di >= 0 && $i + $di <= $last_i && $j + $dj >= 0 && $j + $dj <= $last_j} {
+        dict set cells [list $level [expr {$i + $di}] [expr {$j + $dj}]] 1
+      }
+    }
+  }
+  foreach key [dict keys $cells] {
+    lassign $key level i j
+    set layer [dict get $::guide_levels $level]
+    set box [odb::new_Rect [lindex $::guide_xs $i] [lindex $::guide_ys $j] [lindex $::guide_xs [expr {$i + 1}]] \
+      [lindex $::guide_ys [expr {$j + 1}]]]
+    odb::dbGuide_create $net $layer $layer $box 0
+  }
+  return [dict size $cells]
+}

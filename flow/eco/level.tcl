@@ -41,7 +41,9 @@ switch -- $eco_level {
     proc eco_read_corners {} {
       read_libraries
     }
-    # read_sdc adds to the exceptions already read, so the reset pins' exceptions of the last mode go first
+    # read_sdc adds to the constraints already read, so the reset pins' exceptions of the last mode go first. Their
+    # test-mode input delays count from a reference pin, which OpenSTA can neither unset nor replace, so func setup
+    # read after a test mode in one session still counts 4 ns on presetn (-3.4 ns). Each session reads func first.
     proc eco_read_sdc {mode} {
       unset_path_exceptions -from [get_ports {rst_n presetn}]
       read_constraints $mode

@@ -25,19 +25,37 @@ proc read_lines {path} {
 read_db $::env(ECO_PASS_INPUT)
 set block [ord::get_db_block]
 
-# Nets routed afresh in this pass lose their wires. Nets let go keep theirs as ordinary nets, so that the router mends
-# them only where it repairs a marker.
+# Nets routed afresh in this pass lose their wires. Listed as guided, a net that still has a wire gets guides along it
+# first, unless a pin lies beyond ECO_GUIDE_REACH of it, and one without a wire keeps the guides it has. The others
+# lose their guides. Nets let go keep their wires as ordinary nets.
 set route_nets [read_lines $::env(ECO_PASS_NETS)]
+set listed [expr {[info exists ::env(ECO_PASS_GUIDED)] ? [read_lines $::env(ECO_PASS_GUIDED)] : {}}]
+set guided {}
 foreach name $route_nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "route_pass: no net $name"
   }
   set wire [$net getWire]
+  if {$name in $listed} {
+    if {$wire eq "NULL"} {
+      lappend guided $name
+    } else {
+      if {![info exists ::guide_xs]} {
+        guide_grid
+      }
+      $net clearGuides
+      if {[wire_guides $net $::env(ECO_GUIDE_REACH)]} {
+        lappend guided $name
+      }
+    }
+  }
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  $net clearGuides
+  if {$name ni $guided} {
+    $net clearGuides
+  }
 }
 set let_go [read_lines $::env(ECO_PASS_LET_GO)]
 foreach name $let_go {
@@ -69,7 +87,20 @@ dict for {name wire} $held_wires {
   dict set held_types $name [$net getSigType]
   $net setSigType POWER
 }
-global_route -verbose -allow_congestion -congestion_report_file [file rootname $::env(ECO_PASS_DRC)]_congestion.rpt
+# The global router routes only the nets without guides.
+set global_nets $route_nets
+if {[llength $guided]} {
+  set global_nets {}
+  foreach name $route_nets {
+    if {$name ni $guided} {
+      ::grt::add_net_to_route [$block findNet $name]
+      lappend global_nets $name
+    }
+  }
+}
+if {![llength $guided] || [llength $global_nets]} {
+  global_route -verbose -allow_congestion -congestion_report_file [file rootname $::env(ECO_PASS_DRC)]_congestion.rpt
+}
 dict for {name type} $held_types {
   [$block findNet $name] setSigType $type
 }

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/level.tcl
 source $flow_dir/clear_sites.tcl
+source $flow_dir/hold_wires.tcl
 set output $::env(ECO_OUTPUT)
 set reports $output/reports
 file mkdir $reports $output/logs
@@ -72,7 +73,7 @@ proc net_pins {block} {
 remove_fillers
 set start_cells {}
 foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
 }
 set start_pins [net_pins $block]
 
@@ -80,15 +81,16 @@ set start_pins [net_pins $block]
 source $::env(ECO_EDITS)
 round_log "edits sourced from $::env(ECO_EDITS)"
 
-# Placement of new and resized cells
-# Cells that the edits left alone are locked, so the legalizer moves only the new and resized ones. They return to
-# their own status afterwards.
+# Placement of new, resized and moved cells
+# Cells that the edits left alone are locked, so the legalizer moves only the new, resized and moved ones. They
+# return to their own status afterwards.
 set free_cells {}
 set locked_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start_cells $name]
-      || [lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
+      || [lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]
+      || [lindex [dict get $start_cells $name] 2] ne [$inst getLocation]} {
     lappend free_cells $name
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
       error "round: $name is not placed; the edit script gives each new cell a location"
@@ -101,7 +103,8 @@ foreach inst [$block getInsts] {
 }
 set new_cells {}
 foreach name $free_cells {
-  if {![dict exists $start_cells $name]} {
+  if {![dict exists $start_cells $name]
+      || [lindex [dict get $start_cells $name] 2] ne [[$block findInst $name] getLocation]} {
     lappend new_cells $name
   }
 }
@@ -115,7 +118,7 @@ check_placement -verbose
 set channel [open $reports/placed_cells.txt w]
 puts $channel [join $free_cells \n]
 close $channel
-round_log "placement: [llength $free_cells] new or resized cells, listed in placed_cells.txt"
+round_log "placement: [llength $free_cells] new, resized or moved cells, listed in placed_cells.txt"
 
 # Nets whose pins changed or moved
 set end_pins [net_pins $block]
@@ -201,19 +204,36 @@ if {[info exists ::env(ECO_CLEAR_MARGIN)] && $::env(ECO_CLEAR_MARGIN) ne ""} {
 # The edited database goes to the first pass with the changed nets' wires removed. Where that pass leaves markers,
 # the next one starts from it, routes afresh the changed nets that a marker names, and lets go the other nets that a
 # marker names and every held net but a clock net with a shape within ECO_RELEASE_MARGIN of a marker. Nets let go
-# keep their wires as ordinary nets, which the router rips up and mends only where it repairs a marker. The router
-# needs some net routed afresh, so when a marker names no changed net, its nets are routed afresh. Every other net
-# stays held. The pass with the fewest markers is kept. The nets that it let go are listed in reports/let_go.txt,
+# keep their wires as ordinary nets without guides, and the router has left them as they were. The router needs
+# some net routed afresh, so when a marker names no changed net, its nets are routed afresh. Every other net stays
+# held. The pass with the fewest markers is kept. The nets that it let go are listed in reports/let_go.txt,
 # and compare_wires.py names those whose wires changed.
+#
+# With ECO_GUIDE_REACH (GCells) set, a net that had a wire is routed inside guides along that wire, when none of its
+# pins lies farther than that from it (wire_guides in hold_wires.tcl), and every net that a marker names, held or
+# changed, is routed afresh in the next pass inside guides along its wire of the last pass. The global router routes
+# only the nets without guides. Let go instead, held nets got no guides and the router left them as they were (16
+# shorts with new pins stayed through two passes), and routed afresh by the global router they came back up to 2.3
+# times as long.
+set guided {}
+if {[info exists ::env(ECO_GUIDE_REACH)] && $::env(ECO_GUIDE_REACH) ne ""} {
+  guide_grid
+}
 foreach name $rerouted {
   set net [$block findNet $name]
   set wire [$net getWire]
+  $net clearGuides
   if {$wire ne "NULL"} {
+    if {[info exists ::guide_xs] && [wire_guides $net $::env(ECO_GUIDE_REACH)]} {
+      lappend guided $name
+    }
     odb::dbWire_destroy $wire
   }
-  $net clearGuides
 }
 write_db $output/edited.odb
+if {[info exists ::guide_xs]} {
+  round_log "nets routed inside their old wires' guides: [llength $guided] of [llength $rerouted]"
+}
 set changed $rerouted
 round_log "nets to route: [llength $changed]"
 
@@ -226,6 +246,7 @@ set margin [expr {[info exists ::env(ECO_RELEASE_MARGIN)] ? $::env(ECO_RELEASE_M
 set pass_input $output/edited.odb
 set route_nets $changed
 set let_go {}
+set pass_guided {}
 set windows {}
 set best {}
 file delete {*}[glob -nocomplain $reports/route_*_pass*.txt $reports/route_drc_pass*.rpt $output/route_pass*.odb]
@@ -243,6 +264,8 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   set ::env(ECO_PASS_OUTPUT) $output/route_pass$pass.odb
   set ::env(ECO_PASS_NETS) $reports/route_nets_pass$pass.txt
   set ::env(ECO_PASS_LET_GO) $reports/route_let_go_pass$pass.txt
+  set ::env(ECO_PASS_GUIDED) $reports/route_guided_pass$pass.txt
+  write_lines $reports/route_guided_pass$pass.txt [expr {$pass == 1 ? $guided : $pass_guided}]
   set ::env(ECO_PASS_WINDOWS) $reports/route_windows_pass$pass.txt
   set ::env(ECO_PASS_FREE) $reports/route_free_pass$pass.txt
   set ::env(ECO_PASS_DRC) $reports/route_drc_pass$pass.rpt
@@ -292,12 +315,13 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   set route_nets {}
   set let_go {}
   foreach name $named {
-    if {$name in $changed} {
+    if {$name in $changed || [info exists ::guide_xs]} {
       lappend route_nets $name
     } else {
       lappend let_go $name
     }
   }
+  set pass_guided [expr {[info exists ::guide_xs] ? $route_nets : {}}]
   if {![llength $route_nets]} {
     set route_nets $let_go
     set let_go {}
