@@ -8,7 +8,8 @@ import subprocess
 import sys
 import tempfile
 
-# Linhares-RXE specification, ECO reserve: cells that each change order may add or move
+# Linhares-RXE specification, ECO reserve: cells that each change order may add or move. A resized cell counts as
+# changed too, and a cell both resized and moved counts once.
 LIMITS = {"engine": 300, "top": 400}
 
 # Fill is removed and placed again by every round, so it is not counted.
@@ -89,7 +90,7 @@ def main():
     parser.add_argument("base", help="final database or DEF of the base")
     parser.add_argument("revision", help="final database or DEF of the revision")
     parser.add_argument("--level", choices=sorted(LIMITS), required=True)
-    parser.add_argument("--limit", type=int, help="cells added or moved at most (default: the level's)")
+    parser.add_argument("--limit", type=int, help="cells added, moved or resized at most (default: the level's)")
     parser.add_argument("--report", help="file for the figures and the lists of cells")
     args = parser.parse_args()
     limit = LIMITS[args.level] if args.limit is None else args.limit
@@ -102,7 +103,7 @@ def main():
     common = sorted(set(base) & set(revision))
     resized = [name for name in common if base[name][0] != revision[name][0]]
     moved = [name for name in common if base[name][1:] != revision[name][1:]]
-    counted = len(added) + len(moved)
+    counted = len(added) + len(set(moved) | set(resized))
 
     lines = [
         f"level {args.level}: {len(base)} cells in the base, {len(revision)} in the revision (fill left out)",
@@ -110,7 +111,7 @@ def main():
         f"cells_removed {len(removed)}",
         f"cells_resized {len(resized)}",
         f"cells_moved {len(moved)}",
-        f"added or moved {counted}, limit {limit}",
+        f"added, moved or resized {counted}, limit {limit}",
     ]
     listing = [f"added {name} {revision[name][0]}" for name in added]
     listing += [f"removed {name} {base[name][0]}" for name in removed]
@@ -124,9 +125,10 @@ def main():
             stream.write("\n".join(lines + listing) + "\n")
 
     if counted > limit:
-        print(f"eco_cells: FAIL, {counted} cells added or moved at the {args.level} level, over the limit of {limit}")
+        print(f"eco_cells: FAIL, {counted} cells added, moved or resized at the {args.level} level, over the limit "
+              f"of {limit}")
         return 1
-    print(f"eco_cells: PASS, {counted} cells added or moved at the {args.level} level, limit {limit}")
+    print(f"eco_cells: PASS, {counted} cells added, moved or resized at the {args.level} level, limit {limit}")
     return 0
 
 

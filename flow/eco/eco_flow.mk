@@ -225,6 +225,10 @@ $(ECO2_OUT)/structure.v: $(ECO2_OUT)/rxe_cluster_synth.v $(ECO_FLOW)/synth_struc
 # -422 ps of setup with small functions of the old grant, -312 ps with copies of the new cones and -179 ps so. The
 # urgent flags are placed by the grant logic that they feed, since the occupancy copies that feed them lie along the
 # whole spine.
+# The mapper sized the patch for no load, which left an AO32x1 on the 120 um grant net, and added inverters of old
+# inverters' outputs. It now sizes for 10 fF on every patch output, and a mapped inverter of a routed net reads that
+# net's routed complement instead: at placement estimates, the worst grant root came 29 ps earlier with the
+# complements and 35 ps more with the load.
 ECO2_LIBERTY = $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz \
   OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib SIMPLE_LVT_SS_nldm_211120.lib.gz,\
   $(ECO_LIB_DIR)/asap7sc7p5t_$(group)) $(ECO2_ENGINE_VIEWS)/rxe_engine_SS.lib
@@ -232,6 +236,7 @@ ECO2_TRANSPLANT = --top rxe_cluster --liberty $(ECO2_LIBERTY) --prefix eco2_ --h
 
 $(ECO2_OUT)/patch.txt: $(ECO2_OUT)/structure.v $(ECO_FLOW)/transplant.py $(ECO2_OUT)/inputs/base
 	python3 $(ECO_FLOW)/transplant.py $(ECO2_TRANSPLANT) --cut-search --cut-patch rebuild --register-place loads \
+	  --reuse-complements --output-load 10 \
 	  --routed $(ECO_CLUSTER_BASE)/final.v \
 	  --placement $(ECO_CLUSTER_BASE)/final.def --synth $< \
 	  --dont-use $(foreach pattern,$(CLUSTER_DONT_USE),'$(pattern)') --abc-script $(FLOW_HOME)/scripts/abc_speed.script \
@@ -239,8 +244,10 @@ $(ECO2_OUT)/patch.txt: $(ECO2_OUT)/structure.v $(ECO_FLOW)/transplant.py $(ECO2_
 
 # Route round with the patch, then a round of timing repair, in the cluster's own sessions
 # Nearly every free site in the spine lies under held M2 wires, which left a first round with 17 markers at new
-# cells' pins, so the nets over the new cells are routed afresh with them.
+# cells' pins, so the nets over the new cells are routed afresh with them. ECO2_ROUND_FLOW names the folder of the
+# round scripts, so that a changed copy of them can be tried on this revision alone.
 ECO2_CLEAR_MARGIN ?= 0.2
+ECO2_ROUND_FLOW ?= $(ECO_FLOW)
 ECO2_ROUND_ENV = ECO_LEVEL=cluster CLUSTER_BUILD=$(ECO2_OUT) CLUSTER_SDC='$(CLUSTER_SDC)' \
   CLUSTER_DONT_USE='$(CLUSTER_DONT_USE)' ENGINE_LIB_SLOW=$(ECO2_ENGINE_VIEWS)/rxe_engine_SS.lib \
   ENGINE_LIB_FAST=$(ECO2_ENGINE_VIEWS)/rxe_engine_FF.lib ECO_THREADS=$(ECO_THREADS) ECO_CLEAR_MARGIN=$(ECO2_CLEAR_MARGIN)
@@ -249,15 +256,25 @@ $(ECO2_OUT)/patched/final.odb: $(ECO2_OUT)/patch.txt $(ECO2_OUT)/inputs/base $(E
     $(ECO_FLOW)/transplant.tcl
 	@mkdir -p $(@D)/logs
 	$(ECO2_ROUND_ENV) ECO_INPUT=$(ECO_CLUSTER_BASE)/final.odb ECO_SPEF=$(ECO_CLUSTER_BASE)/final.spef \
-	  ECO_EDITS=$(ECO_FLOW)/transplant.tcl ECO_PATCH=$< ECO_OUTPUT=$(@D) $(ECO_OPENROAD) $(ECO_FLOW)/route_round.tcl \
-	  > $(@D)/logs/round.log 2>&1
+	  ECO_EDITS=$(ECO_FLOW)/transplant.tcl ECO_PATCH=$< ECO_OUTPUT=$(@D) \
+	  $(ECO_OPENROAD) $(ECO2_ROUND_FLOW)/route_round.tcl > $(@D)/logs/round.log 2>&1
 
-# The timing round may size every logic cell on the worst path, not the patch's alone: the patch puts about 180 ps on
-# the grant nets, and the long wires of the data multiplexers behind them then set the slack.
-$(ECO2_OUT)/final.odb: $(ECO2_OUT)/patched/final.odb $(ECO_ROUND_SCRIPTS) $(ECO_FLOW)/timing_fix.tcl
+# The timing round may size every logic cell on the failing paths, not the patch's alone: the patch puts its delay
+# on the grant nets, and the long wires of the data multiplexers behind them then set the slack. It works endpoint
+# by endpoint (eco2_timing.tcl), since about a hundred endpoints fail together behind four grant roots, and resizes
+# at most ECO2_SIZE_LIMIT cells in ECO2_SIZE_MINUTES, which the top's reserve of 400 changed cells must also hold.
+# Two-pin nets on failing paths with more than ECO2_REPEATER_PS of extracted wire delay get a repeater halfway.
+ECO2_SIZE_LIMIT ?= 170
+ECO2_SIZE_MINUTES ?= 35
+ECO2_REPEATER_PS ?= 60
+
+$(ECO2_OUT)/final.odb: $(ECO2_OUT)/patched/final.odb $(ECO_ROUND_SCRIPTS) $(ECO_FLOW)/timing_fix.tcl \
+    $(ECO_FLOW)/eco2_timing.tcl
 	@mkdir -p $(@D)/logs
-	$(ECO2_ROUND_ENV) ECO_INPUT=$< ECO_SPEF=$(<D)/final.spef ECO_EDITS=$(ECO_FLOW)/timing_fix.tcl \
-	  ECO_PATCH_CELLS='*' ECO_OUTPUT=$(@D) $(ECO_OPENROAD) $(ECO_FLOW)/route_round.tcl > $(@D)/logs/round.log 2>&1
+	$(ECO2_ROUND_ENV) ECO_INPUT=$< ECO_SPEF=$(<D)/final.spef ECO_EDITS=$(ECO_FLOW)/eco2_timing.tcl \
+	  ECO_PATCH_CELLS='*' ECO_SIZE_LIMIT=$(ECO2_SIZE_LIMIT) ECO_SIZE_MINUTES=$(ECO2_SIZE_MINUTES) \
+	  ECO_REPEATER_PS=$(ECO2_REPEATER_PS) ECO_OUTPUT=$(@D) \
+	  $(ECO_OPENROAD) $(ECO2_ROUND_FLOW)/route_round.tcl > $(@D)/logs/round.log 2>&1
 
 # The revision's database under the name that its sign-off reads
 $(ECO2_OUT)/rxe_cluster.odb: $(ECO2_OUT)/final.odb
