@@ -19,10 +19,12 @@ in ``runs/signoff.csv``). Timing that touches the SRAMs rests on their typical-o
      - Engine flow of commit 9117fae (sixth pass). Setup +16.7 ps at SS, hold +2.1 ps at FF, 28,269 cells.
    * - base
      - cluster
-     - SIGNOFF OPEN (26 pass)
-     - Cluster flow of the commit that adds this record (seventh pass) around the sixth engine pass. Open: setup -27.3 ps at SS on
-       the test-mode ``rst_n`` path (capture and shift), one pin at 460.6 ps of transition, and the drop run's model of
-       the engines (a ``tool:`` row; 0.97% VDD and 1.71% VSS by the own check).
+     - SIGNOFF OPEN (28 pass)
+     - Cluster flow of commit 341f03b up to routing (seventh pass) and the final stage's closure rounds of commit
+       283591e (eighth pass), around the sixth engine pass. Setup +16.2 ps at SS, hold +5.2 ps at FF, no pin over the
+       transition limit. Open: the drop run's model of the engines (a ``tool:`` row; 0.97% VDD and 1.71% VSS by the
+       own check). Own checks failing: insertion 639.4 ps and skew 106.4 ps, flat setup -0.3 ps on a scan input in
+       func, arbiter reserve +35.4 ps.
    * - ECO 1
      - engine
      - SIGNOFF PASS (29 pass)
@@ -30,15 +32,14 @@ in ``runs/signoff.csv``). Timing that touches the SRAMs rests on their typical-o
        unchanged. Setup +17.1 ps, hold +2.3 ps. The counter paths fell from +206.9 to +52.0 ps.
    * - ECO 1
      - cluster
-     - SIGNOFF OPEN (26 pass)
-     - The base top with the revised engine in its stream and views, 0 cells added or moved at the top. The
+     - SIGNOFF OPEN (28 pass)
+     - The eighth-pass top with the revised engine in its stream and views, 0 cells added or moved at the top. The
        configuration names the revised engine's own sign-off run, so the levels check takes it, and power counts each
-       engine from that run (256.2 mW for the cluster). Open: the base top's three items (setup -27.3 ps on the
-       test-mode ``rst_n`` path, the pin at 460.6 ps, the drop run's model of the engines) and the frozen check, which
-       cannot judge a database against its own byte copy (a ``tool:`` row, tried again with signoff 1.6d; the own
-       count ``checks/eco_cells.py`` reads 0 cells changed at the top). The own checks on this revision's netlists
-       read as the base's: scan shift through 4 and 36 chains and both four-state resets pass, flat setup -1.5 ps in
-       func and -37.4 / -28.7 ps in capture / shift, insertion 658.0 ps and skew 104.5 ps.
+       engine from that run (256.2 mW for the cluster). Setup +16.2 ps, hold +5.2 ps. Open: the drop run's model of
+       the engines and the frozen check, which cannot judge a database against its own byte copy (both ``tool:``
+       rows, tried again with signoff 1.6d; the own count ``checks/eco_cells.py`` reads 0 cells changed at the top).
+       The own checks on this revision (engine of ECO 1, eighth-pass top): flat setup +0.2 ps in func, +44.8 and
+       +53.8 ps in capture and shift, hold met; insertion 639.4 ps and skew 106.2 ps fail as on the base. ECO1_SIMS
    * - ECO 2
      - engine
      - SIGNOFF PASS (29 pass)

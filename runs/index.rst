@@ -209,6 +209,26 @@ SRAMs' typical-only view with a 10% derate, so its slacks are estimates.
      - 0 router markers, SIGNOFF PASS
      - 175 cells added (limit 300)
      - `Closure record <closure.rst>`_
+   * - eighth pass, closure rounds that keep the wires (seventh pass's routed database)
+     - cluster
+     - final database, sign-off
+     - +16.2 (func); +56 (test modes)
+     - 0
+     - +5.2
+     - 0
+     - 0 router markers, DRC and LVS clean, SIGNOFF OPEN (ir, tool)
+     - 0 pins over 320 ps; 61 cells added by the rounds
+     - `Cluster, eighth pass <cluster_closure_eighth.rst>`_
+   * - change order 1 at the top on the eighth pass, full sign-off
+     - cluster, ECO 1
+     - final database, sign-off
+     - +16.2 (func)
+     - 0
+     - +5.2
+     - 0
+     - 0 router markers, SIGNOFF OPEN (frozen and ir, tool)
+     - 0 cells at the top
+     - `Closure record <closure.rst>`_
 
 Other records: `Engine size against the tail state count <engine_tail_states.rst>`_,
 `Testbench, mutants and coverage <bench.rst>`_, `Sign-off on the placed databases <cluster_signoff_placed.rst>`_ and

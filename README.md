@@ -14,47 +14,44 @@ The specification is in `doc/spec.rst`, the ports and registers in `doc/interfac
 
 ## Status
 
-Figures below come from the runs recorded in `runs/signoff.csv` (`signoff run --record`). The base was built by the
-flows of commit 341f03b, whose closure scripts commit d1e66bb holds again; the revisions' runs are those of commit
-d1e66bb. `.ci/run` passed on commit 499e1b1, and later commits change only records and this file. The SRAMs have
-a typical-only timing view, so every timing figure that touches them is an estimate.
+Figures below come from the runs recorded in `runs/signoff.csv` (`signoff run --record`) on the builds of commit
+283591e: the engine's sixth pass, whose final stage make ran again there with the same database as result, and the
+cluster's eighth pass, which is the seventh pass's routed database with the final stage's closure rounds of that
+commit. The SRAMs have a typical-only timing view, so every timing figure that touches them is an estimate.
 
-- The engine (`rxe_engine`) is signed off: its sixth pass (engine flow of commit 9117fae) reads SIGNOFF PASS with 28
-  checks, and the project's own checks on it pass. Its final stage, run again with the current round scripts, gives
-  the same database byte for byte.
-- The cluster (`rxe_cluster`) is routed and extracted around that engine (seventh pass, run record "Cluster, seventh
-  pass"), and reads SIGNOFF OPEN: 26 checks pass. Three items stay open, each in `signoff/pending` with its figure and
-  its cause: setup -27.3 ps at SS on the test-mode `rst_n` path into the core reset's copy on `pclk` (capture and shift only,
-  after three attempts), one pin at 460.6 ps against the 320 ps transition limit, and the drop run (a `tool:` row,
-  tried again with signoff 1.6d, for which `make check-feed-drop` reads 0.97% VDD and 1.71% VSS with the engines'
-  current spread over their straps).
+- The engine (`rxe_engine`) is signed off: SIGNOFF PASS with 28 checks, and the project's own checks on it pass.
+- The cluster (`rxe_cluster`) reads SIGNOFF OPEN with 28 checks passing (run record "Cluster, eighth pass"). The one
+  open item is the drop run, a `tool:` row in `signoff/pending`: it ties each engine's whole current to the straps at
+  the engine's centre line and reads 3.95% VDD and 3.61% VSS, while `make check-feed-drop` on the same run, with the
+  engines' current spread over their straps, reads the top's share within its 2%. Setup, hold, transition, DRC, LVS,
+  routing, equivalence, gate-level simulation and power pass.
 - Change order 1 is applied by script to the signed-off engine (`make eco1-engine`) and reads SIGNOFF PASS with 29
-  checks at the engine. Its cluster, the base top with the revised engine, reads SIGNOFF OPEN with 26 checks passing:
-  the base top's three items and the frozen check, which cannot judge the top's database against its own byte copy
-  (a `tool:` row). Change order 2 at the engine, the same layout, reads SIGNOFF PASS with 29 checks.
-- The project's own checks on the cluster fail three items, on the base and on change order 1 alike: insertion 658.0
-  ps and skew 104.6 ps (flat), flat setup -2.3 ps in func on `m_evt_ready`, and the arbiter's ECO reserve at +12.1 ps
-  against 100 ps. Scan shift through all 36 chains and the four-state reset pass on both.
-- Change order 2 at the top runs end to end by script (`make eco2-cluster`: 101 of 400 cells, 0 router markers, equiv
-  and frozen pass) but does not meet timing: the grant paths read -262.8 ps at SS, since the base holds 11.3 ps of the
-  arbiter's 100 ps reserve; two further attempts, not in the repository, reached -165.6 ps. Its full sign-off, the hand-off of the revisions and release 1.0 are not done.
+  checks at the engine. Its cluster, the eighth-pass top with the revised engine, reads SIGNOFF OPEN with 28 checks
+  passing: the drop run's `tool:` row and the frozen check, which cannot judge the top's database against its own
+  byte copy (also a `tool:` row). Change order 2 at the engine, the same layout, reads SIGNOFF PASS with 29 checks.
+- The project's own checks on the cluster fail three items: insertion 639.4 ps and skew 106.4 ps (flat), flat setup
+  -0.3 ps in func from `scan_in[12]` into an engine's scan input (the block-level sign-off reads +16.2 ps), and the
+  arbiter's ECO reserve at +35.4 ps against 100 ps. Scan shift through all 36 chains and the four-state reset pass.
+- Change order 2 at the top runs end to end by script (`make eco2-cluster`) but has not met timing on the grant
+  paths (best -165.6 ps at SS on the seventh pass). Its full sign-off, the hand-off of the revisions and release 1.0
+  are not done.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1,250 ps | engine +16.7 ps; cluster func +10.8 ps, test modes -27.3 ps on the `rst_n` path | met at the engine and in func, open in the cluster's test modes |
-| hold at FF, every mode | met | engine +2.1 ps; cluster +4.7 ps | met (estimate) |
-| insertion, cluster pin to flop / inside an engine | 595 ps / 350 ps | cluster 658.0 ps (flat, own check) / engine 318.5 ps | met at the engine, open at the cluster |
-| skew per engine / across the cluster | 80 ps / 100 ps | 75.6 ps with the SRAM pins / 104.6 ps (553.4 to 658.0 ps) | met at the engine, open at the cluster |
-| engine clock pin arrival from the cluster pin | 245 ps | 255.7 to 280.7 ps extracted | open |
+| core clock, setup at SS with 5% OCV | 1,250 ps | engine +16.7 ps; cluster +16.2 ps (func), +56 ps in the test modes | met |
+| hold at FF, every mode | met | engine +2.1 ps; cluster +5.2 ps | met (estimate) |
+| insertion, cluster pin to flop / inside an engine | 595 ps / 350 ps | cluster 639.4 ps (flat, own check) / engine 318.5 ps | met at the engine, open at the cluster |
+| skew per engine / across the cluster | 80 ps / 100 ps | 75.6 ps with the SRAM pins / 106.4 ps (533.0 to 639.4 ps) | met at the engine, open at the cluster |
+| engine clock entry from the cluster pin | 245 ps | 306.2 to 334.9 ps extracted (first cell inside each engine) | open |
 | SLVT share | at most 25% | 2 cells in the engine, none at the top | met |
-| static IR drop per rail | 1% engine, 2% top | engine 0.71%; top 3.95% (VDD) and 3.61% (VSS) as the drop run models the engines, 0.97% and 1.71% with their current spread (own check) | met at the engine, open at the top (tool) |
-| transition | 320 ps | engine met; cluster one pin at 460.6 ps | open at the cluster |
+| static IR drop per rail | 1% engine, 2% top | engine 0.71%; top 3.95% (VDD) and 3.61% (VSS) as the drop run models the engines, 0.97% and 1.71% at the feed points with their current spread (own check) | met at the engine, open at the top (tool) |
+| transition | 320 ps | both levels met | met |
 | DRC, LVS, routing | clean | both levels clean, 0 router markers | met |
 | throughput | 7.84 bytes/cycle | 7.99 | met in RTL simulation |
-| scan shift, four-state reset | every chain, no unknown control output | engine 4 chains, cluster 36 chains, both resets pass at both levels (base and change order 1) | met |
+| scan shift, four-state reset | every chain, no unknown control output | engine 4 chains, cluster 36 chains, both resets pass at both levels | met |
 | mutants, both levels | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | met |
 | coverage, lines and branches | 90% | 99.5% and 99.5% (engine), in CI | met |
-| ECO reserve | 100 ps, 10% free sites, leaf room | engine counters +201.1 ps, 64.5% free, room; cluster arbiter +12.1 ps | met at the engine, open at the cluster |
+| ECO reserve | 100 ps, 10% free sites, leaf room | engine counters +201.1 ps, 64.5% free, room; cluster arbiter +35.4 ps, 70.9% free, room | met at the engine, open at the cluster |
 
 Both levels end their final stage with closure rounds: new and resized cells for what routing left, placed with every
 other cell locked and routed alone while every other net keeps its wires (`flow/eco/route_round.tcl`), and the
