@@ -68,10 +68,10 @@ cluster's ``clk`` pin with theirs. All port budgets count from the mean register
      - Measured
    * - ``clk`` pin to the latest register or SRAM clock pin
      - 595 ps
-     - 658.0 ps (engine 2's configuration registers, flat timing with the 5% derate)
+     - 639.4 ps (engine 2's configuration registers, flat timing with the 5% derate)
    * - ``clk`` pin to each engine's clock pin
      - 245 ps
-     - 255.7 to 280.7 ps
+     - 306.2 to 334.9 ps (at the first cell inside each engine, flat timing with the 5% derate)
    * - Engine clock pin to any register or SRAM clock pin
      - 350 ps
      - 318.5 ps
@@ -80,18 +80,18 @@ cluster's ``clk`` pin with theirs. All port budgets count from the mean register
      - 75.6 ps with the SRAM pins
    * - Skew across the cluster
      - 100 ps
-     - 104.6 ps (553.4 to 658.0 ps)
+     - 106.4 ps (533.0 to 639.4 ps)
    * - Mean arrival at the top's registers
      - none
-     - 510.0 ps (middle of early and late, without derate)
+     - 531.2 ps (the sign-off run's mean over the top's registers)
    * - ``pclk`` pin to any register
      - none
      - about 100 ps (global route)
 
-The measured figures come from the cluster's seventh pass around the signed-off engine, read on the extracted final
+The measured figures come from the cluster's eighth pass around the signed-off engine, read on the extracted final
 databases by the project's own checks and the final stage's clock report. Every figure that includes an SRAM rests on
-its typical-only view, so all of them are estimates. The cluster's insertion and skew are over their targets by 63 ps
-and 4.6 ps, because the trunk reaches the engines later than planned.
+its typical-only view, so all of them are estimates. The cluster's insertion and skew are over their targets by 44 ps
+and 6.4 ps, because the trunk reaches the engines later than planned.
 
 Resets
 ------
@@ -360,10 +360,9 @@ Open points
 - The top's drop run feeds each engine's current in at its centre line and reads 3.95% (VDD) and 3.61% (VSS). With the
   current spread over the engines' straps, the project's own solve reads 0.97% and 1.71% at the worst feed point, so
   the top's share of 2% holds only by that check.
-- In the test modes, ``rst_n`` must reach the core reset's copy on ``pclk`` 27.3 ps sooner than the layout allows at
-  the slow corner, within its 5% input budget. The tester can drive ``rst_n`` that much earlier, or hold it for a
-  ``pclk`` cycle more before the capture clocks start.
-- One net inside the top (``net4899``) reads 460.6 ps of transition against 320 ps at the slow corner.
-- The engines' clock pins see ``clk`` 255.7 to 280.7 ps after the pin, over the 245 ps that the plan gave them.
+- The engines' clock pins see ``clk`` 306.2 to 334.9 ps after the pin (flat, with the 5% derate), over the 245 ps
+  that the plan gave them.
+- Flat timing reads -0.3 ps of setup at the slow corner in func from ``scan_in[12]`` into an engine's scan input, a
+  path that only shift mode uses. The block-level sign-off reads it with margin.
 - The bump pattern is our assumption of the chip's array, not the chip's own bump map.
 - Change order 2 has no routed database yet, so ``make handoff-eco2`` has nothing to copy.

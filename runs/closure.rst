@@ -39,7 +39,8 @@ in ``runs/signoff.csv``). Timing that touches the SRAMs rests on their typical-o
        the engines and the frozen check, which cannot judge a database against its own byte copy (both ``tool:``
        rows, tried again with signoff 1.6d; the own count ``checks/eco_cells.py`` reads 0 cells changed at the top).
        The own checks on this revision (engine of ECO 1, eighth-pass top): flat setup +0.2 ps in func, +44.8 and
-       +53.8 ps in capture and shift, hold met; insertion 639.4 ps and skew 106.2 ps fail as on the base. ECO1_SIMS
+       +53.8 ps in capture and shift, hold met; insertion 639.4 ps and skew 106.2 ps fail as on the base.
+       Scan shift through 4 and 36 chains and both four-state resets pass.
    * - ECO 2
      - engine
      - SIGNOFF PASS (29 pass)
