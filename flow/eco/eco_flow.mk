@@ -225,10 +225,14 @@ $(ECO2_OUT)/structure.v: $(ECO2_OUT)/rxe_cluster_synth.v $(ECO_FLOW)/synth_struc
 # -422 ps of setup with small functions of the old grant, -312 ps with copies of the new cones and -179 ps so. The
 # urgent flags are placed by the grant logic that they feed, since the occupancy copies that feed them lie along the
 # whole spine.
-# The mapper sized the patch for no load, which left an AO32x1 on the 120 um grant net, and added inverters of old
-# inverters' outputs. It now sizes for 10 fF on every patch output, and a mapped inverter of a routed net reads that
-# net's routed complement instead: at placement estimates, the worst grant root came 29 ps earlier with the
-# complements and 35 ps more with the load.
+# A mapped inverter of a routed net reads that net's routed complement instead.
+# Mapped as one, the copy, the select and the multiplexer came out four to five levels deep on the old grant roots,
+# with the select derived through an old inverter and an AO32x1 on the 120 um grant net. Each cut is therefore
+# joined to its copy by one AO21x2 (AO22x2 where the copy does not imply the select) at its old driver, or in front
+# of the changed input of an old AND driver, which then keeps driving the routed net. The select (no urgent request)
+# is built from the slice and urgent registers' outputs alone and mapped apart for its fanout, and the copies are
+# mapped for the small load of one multiplexer input. The urgent flags' data logic stands by the occupancy copies,
+# far from the flags, so it is mapped apart for 10 fF.
 ECO2_LIBERTY = $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz \
   OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib SIMPLE_LVT_SS_nldm_211120.lib.gz,\
   $(ECO_LIB_DIR)/asap7sc7p5t_$(group)) $(ECO2_ENGINE_VIEWS)/rxe_engine_SS.lib
@@ -236,21 +240,27 @@ ECO2_TRANSPLANT = --top rxe_cluster --liberty $(ECO2_LIBERTY) --prefix eco2_ --h
 
 $(ECO2_OUT)/patch.txt: $(ECO2_OUT)/structure.v $(ECO_FLOW)/transplant.py $(ECO2_OUT)/inputs/base
 	python3 $(ECO_FLOW)/transplant.py $(ECO2_TRANSPLANT) --cut-search --cut-patch rebuild --register-place loads \
-	  --reuse-complements --output-load 10 \
+	  --reuse-complements --output-load 4 --cut-mux AO21x2_ASAP7_75t_L AO22x2_ASAP7_75t_L --select-load 12 \
+	  --register-load 10 \
 	  --routed $(ECO_CLUSTER_BASE)/final.v \
 	  --placement $(ECO_CLUSTER_BASE)/final.def --synth $< \
 	  --dont-use $(foreach pattern,$(CLUSTER_DONT_USE),'$(pattern)') --abc-script $(FLOW_HOME)/scripts/abc_speed.script \
 	  --patch $@ --report $(@D)/transplant.txt
 
 # Route round with the patch, then a round of timing repair, in the cluster's own sessions
-# Nearly every free site in the spine lies under held M2 wires, which left a first round with 17 markers at new
-# cells' pins, so the nets over the new cells are routed afresh with them. ECO2_ROUND_FLOW names the folder of the
+# Changed nets are routed inside guides along their old wires, as in the cluster's closure rounds. Nets over the new
+# cells were once routed afresh with them (ECO2_CLEAR_MARGIN 0.2 um), which let clock nets go and brought spine nets
+# back up to 2.3 times as long, so no margin is cleared unless one is given. ECO2_ROUND_FLOW names the folder of the
 # round scripts, so that a changed copy of them can be tried on this revision alone.
-ECO2_CLEAR_MARGIN ?= 0.2
+ECO2_CLEAR_MARGIN ?=
+ECO2_GUIDE_REACH ?= 20
+ECO2_ROUTE_ITERATIONS ?= 20
 ECO2_ROUND_FLOW ?= $(ECO_FLOW)
 ECO2_ROUND_ENV = ECO_LEVEL=cluster CLUSTER_BUILD=$(ECO2_OUT) CLUSTER_SDC='$(CLUSTER_SDC)' \
   CLUSTER_DONT_USE='$(CLUSTER_DONT_USE)' ENGINE_LIB_SLOW=$(ECO2_ENGINE_VIEWS)/rxe_engine_SS.lib \
-  ENGINE_LIB_FAST=$(ECO2_ENGINE_VIEWS)/rxe_engine_FF.lib ECO_THREADS=$(ECO_THREADS) ECO_CLEAR_MARGIN=$(ECO2_CLEAR_MARGIN)
+  ENGINE_LIB_FAST=$(ECO2_ENGINE_VIEWS)/rxe_engine_FF.lib ECO_THREADS=$(ECO_THREADS) \
+  ECO_CLEAR_MARGIN=$(ECO2_CLEAR_MARGIN) ECO_GUIDE_REACH=$(ECO2_GUIDE_REACH) \
+  ECO_ROUTE_ITERATIONS=$(ECO2_ROUTE_ITERATIONS)
 
 $(ECO2_OUT)/patched/final.odb: $(ECO2_OUT)/patch.txt $(ECO2_OUT)/inputs/base $(ECO_ROUND_SCRIPTS) \
     $(ECO_FLOW)/transplant.tcl
@@ -262,18 +272,22 @@ $(ECO2_OUT)/patched/final.odb: $(ECO2_OUT)/patch.txt $(ECO2_OUT)/inputs/base $(E
 # The timing round may size every logic cell on the failing paths, not the patch's alone: the patch puts its delay
 # on the grant nets, and the long wires of the data multiplexers behind them then set the slack. It works endpoint
 # by endpoint (eco2_timing.tcl), since about a hundred endpoints fail together behind four grant roots, and resizes
-# at most ECO2_SIZE_LIMIT cells in ECO2_SIZE_MINUTES, which the top's reserve of 400 changed cells must also hold.
+# at most ECO2_SIZE_LIMIT cells in ECO2_SIZE_MINUTES. The patch takes about 105 of the top's reserve of 400 changed
+# cells, and the repeaters and hold cells come on top.
 # Two-pin nets on failing paths with more than ECO2_REPEATER_PS of extracted wire delay get a repeater halfway.
-ECO2_SIZE_LIMIT ?= 170
-ECO2_SIZE_MINUTES ?= 35
+ECO2_SIZE_LIMIT ?= 150
+ECO2_SIZE_MINUTES ?= 25
 ECO2_REPEATER_PS ?= 60
 
+# Nets that a marker of the functional round names are routed again in this round.
 $(ECO2_OUT)/final.odb: $(ECO2_OUT)/patched/final.odb $(ECO_ROUND_SCRIPTS) $(ECO_FLOW)/timing_fix.tcl \
     $(ECO_FLOW)/eco2_timing.tcl
 	@mkdir -p $(@D)/logs
+	grep -o 'net:[^ ]*' $(<D)/reports/route_drc.rpt | sed 's/^net://' | grep -v -x -e VDD -e VSS | sort -u \
+	  > $(@D)/marker_nets.txt
 	$(ECO2_ROUND_ENV) ECO_INPUT=$< ECO_SPEF=$(<D)/final.spef ECO_EDITS=$(ECO_FLOW)/eco2_timing.tcl \
 	  ECO_PATCH_CELLS='*' ECO_SIZE_LIMIT=$(ECO2_SIZE_LIMIT) ECO_SIZE_MINUTES=$(ECO2_SIZE_MINUTES) \
-	  ECO_REPEATER_PS=$(ECO2_REPEATER_PS) ECO_OUTPUT=$(@D) \
+	  ECO_REPEATER_PS=$(ECO2_REPEATER_PS) ECO_REROUTE=$(@D)/marker_nets.txt ECO_OUTPUT=$(@D) \
 	  $(ECO_OPENROAD) $(ECO2_ROUND_FLOW)/route_round.tcl > $(@D)/logs/round.log 2>&1
 
 # The revision's database under the name that its sign-off reads
@@ -281,13 +295,15 @@ $(ECO2_OUT)/rxe_cluster.odb: $(ECO2_OUT)/final.odb
 	cp $< $@
 
 # Markers, held wires and the routed netlist against the revision's synthesis
+# The timing round routes again every net that a marker of the functional round names, so its markers are the
+# revision's.
 ECO2_ROUNDS = $(ECO2_OUT)/patched/reports $(ECO2_OUT)/reports
 
 $(ECO2_OUT)/reports/round_check.txt: $(ECO2_OUT)/final.odb $(ECO2_OUT)/rxe_cluster_synth.v $(ECO_FLOW)/compare_wires.py \
     $(ECO_FLOW)/transplant.py
 	rm -f $@
-	@for rounds in $(ECO2_ROUNDS); do if grep -q "violation type" $$rounds/route_drc.rpt; then \
-	  echo "eco2: a route round left markers, see $$rounds/route_drc.rpt"; exit 1; fi; done
+	@if grep -q "violation type" $(ECO2_OUT)/reports/route_drc.rpt; then \
+	  echo "eco2: the timing round left markers, see $(ECO2_OUT)/reports/route_drc.rpt"; exit 1; fi
 	cat $(addsuffix /rerouted.txt,$(ECO2_ROUNDS)) | sort -u > $(@D)/rerouted_all.txt
 	cat $(addsuffix /changed_nets.txt,$(ECO2_ROUNDS)) | sort -u > $(@D)/changed_all.txt
 	python3 $(ECO_FLOW)/compare_wires.py $(ECO_CLUSTER_BASE)/final.def $(ECO2_OUT)/final.def \
