@@ -49,17 +49,24 @@ in ``runs/signoff.csv``). Timing that touches the SRAMs rests on their typical-o
        check cannot judge a database against itself.
    * - ECO 2
      - cluster
-     - not signed off
-     - ``make eco2-cluster`` (ECO scripts of commit 752af1d) runs end to end on the seventh-pass top: 98 cells added and 3 resized or moved (limit
-       400), 641 nets rerouted, 19,111 held nets unchanged, 0 router markers, and sign-off's equiv and frozen checks
-       pass. Setup does not close: the grant paths read -262.8 ps at SS (base +11.3 ps), since the patch puts about
-       210 ps on the root of ``grant[4]`` and the base keeps 11.3 ps of the 100 ps reserve. Two further attempts, whose
-       scripts are not in the repository, mapped the patch for a 10 fF load, let it read the routed complements of
-       old nets, and sized the failing endpoints one by one with repeaters on long two-pin wires: -163.6 ps, with 63
-       clock nets routed afresh and the slices' clock 68 ps later (hold -13.8 ps at FF), then -165.6 ps with no clock
-       net touched (hold +3.1 ps, 308 cells counted). The worst path then runs from an urgent flag through an
-       inverter and an AND5x1 (57 ps each), the grant multiplexer, the old grant buffers and two data-multiplexer
-       wires of 83 and 127 ps. The full sign-off was not run.
+     - SIGNOFF OPEN (27 pass)
+     - ``make eco2-cluster`` (scripts of commit 1b67dd2, output folder set on make's command line) on the eighth-pass
+       top: 119 cells added, 151 resized and 88 moved (270 of 400), every held net's wires unchanged, 0 router
+       markers. Setup does not close: -186.8 ps at SS on the grant paths after the functional round and -268.7 ps
+       after the timing round, hold +4.2 ps at FF, 10 pins over the transition limit. Each cut is joined to a copy of
+       its cone on the urgent requests by one AO21x2 or AO22x2, which alone costs about 35 ps against the base's
+       +35.4 ps on ``grant[4]``; the copies and the select start from the slice ``out_valid`` registers, which launch
+       37 to 55 ps after the round-robin pointer and later still under the patch's added load; and the mapper gives
+       the copies three to five levels, with a different structure from one mapping of the same logic to the next.
+       Why the timing round lost 82 ps once routed, where its sizing session estimated -169.8 ps, was not analysed.
+       Earlier attempts: the patch in series on the old grant (-262.8 ps), mapped for a 10 fF load with endpoint
+       sizing (-165.6 ps on the seventh pass), every cut rebuilt on its last-arriving inputs (273 gates, stopped at
+       1,154 router markers; four roots only, -244.0 ps).
+       ``signoff run --record`` on it reads SIGNOFF OPEN with 27 checks passing (equiv, frozen, DRC, LVS, routing,
+       gatesim and power among them); open: slack, electrical and the drop run's ``tool:`` row.
+       The own checks on this revision: flat setup -268.7 ps in func (the same paths), +29.8 and +38.4 ps in capture
+       and shift, hold met; insertion 655.5 ps and skew 103.8 ps (551.7 to 655.5 ps), 16 ps later at the latest
+       register than the base, which was not traced. Scan shift and the four-state resets on this revision had not finished when this record was written.
 
 Change order 1 on the routed engine first left two shorts that the route round's own router had not flagged: a via of
 a rerouted net on a held net's M2 wire (``net1040`` and ``u_config/_00844_`` on ``u_tail_array/_01404_``). The
@@ -75,5 +82,14 @@ in the second round and 29 of them more than 20% longer. Its reset-pin change to
 since OpenSTA neither removes nor replaces an input delay given against a reference pin. Both files are back at the
 state that built the seventh pass, whose final-stage inputs now hash as they did then.
 
-Not checked: change order 2's timing closure and its full sign-off at the top, the hand-off of the revisions
-(``make handoff-eco1``, ``handoff-eco2``; the base's hand-off ran), and release 1.0.
+The cluster's eighth pass ran that final stage again with the closure rounds of commit 977cdc1, which keep every
+held net's wire and route changed nets inside guides along their old ones (run record "Cluster, eighth pass"). The
+engine's final stage, whose inputs include the same round scripts, was run again by make: database, DEF and netlist
+came out byte for byte the same, but the stream's date changed, so the engine was signed off again (PASS, the same
+figures) before the cluster runs. ``make eco1-engine`` run again into a scratch folder with the committed scripts
+gave the same final DEF and netlist as the signed-off revision.
+
+The hand-off views of the base and both revisions were built (``make handoff-base``, ``handoff-eco1``,
+``handoff-eco2``); change order 2's come from a database that misses timing. Not done: timing closure of change
+order 2 at the top, and release 1.0 (no single ``make signoff`` from a clean checkout has built and judged every
+level).

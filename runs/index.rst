@@ -229,6 +229,16 @@ SRAMs' typical-only view with a 10% derate, so its slacks are estimates.
      - 0 router markers, SIGNOFF OPEN (frozen and ir, tool)
      - 0 cells at the top
      - `Closure record <closure.rst>`_
+   * - change order 2 at the top on the eighth pass, one multiplexer per cut, full sign-off
+     - cluster, ECO 2
+     - final database, sign-off
+     - -268.7 (func, grant paths)
+     - -9,248.6 (flat)
+     - +4.2
+     - 0
+     - 0 router markers, DRC and LVS clean, SIGNOFF OPEN (slack, electrical, ir)
+     - 270 cells changed (limit 400); 10 pins over 320 ps
+     - `Closure record <closure.rst>`_
 
 Other records: `Engine size against the tail state count <engine_tail_states.rst>`_,
 `Testbench, mutants and coverage <bench.rst>`_, `Sign-off on the placed databases <cluster_signoff_placed.rst>`_ and

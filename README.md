@@ -15,7 +15,7 @@ The specification is in `doc/spec.rst`, the ports and registers in `doc/interfac
 ## Status
 
 Figures below come from the runs recorded in `runs/signoff.csv` (`signoff run --record`) on the builds of commit
-283591e: the engine's sixth pass, whose final stage make ran again there with the same database as result, and the
+283591e, and for change order 2 at the top of commit 1b67dd2: the engine's sixth pass, whose final stage make ran again there with the same database as result, and the
 cluster's eighth pass, which is the seventh pass's routed database with the final stage's closure rounds of that
 commit. The SRAMs have a typical-only timing view, so every timing figure that touches them is an estimate.
 
@@ -29,12 +29,19 @@ commit. The SRAMs have a typical-only timing view, so every timing figure that t
   checks at the engine. Its cluster, the eighth-pass top with the revised engine, reads SIGNOFF OPEN with 28 checks
   passing: the drop run's `tool:` row and the frozen check, which cannot judge the top's database against its own
   byte copy (also a `tool:` row). Change order 2 at the engine, the same layout, reads SIGNOFF PASS with 29 checks.
+  `make eco1-engine` run again into a scratch folder with the committed scripts gave the same final DEF and netlist
+  byte for byte. The hand-off views of the base and of change order 1 (`make handoff-base`, `make handoff-eco1`) are
+  built from these databases.
 - The project's own checks on the cluster fail three items: insertion 639.4 ps and skew 106.4 ps (flat), flat setup
   -0.3 ps in func from `scan_in[12]` into an engine's scan input (the block-level sign-off reads +16.2 ps), and the
   arbiter's ECO reserve at +35.4 ps against 100 ps. Scan shift through all 36 chains and the four-state reset pass.
-- Change order 2 at the top runs end to end by script (`make eco2-cluster`) but has not met timing on the grant
-  paths (best -165.6 ps at SS on the seventh pass). Its full sign-off, the hand-off of the revisions and release 1.0
-  are not done.
+- Change order 2 at the top is applied by script (`make eco2-cluster`, 270 of 400 cells, equivalence and frozen
+  items pass) and reads SIGNOFF OPEN with 27 checks passing: setup misses by 268.7 ps at SS on the grant paths and 10 pins are over the
+  transition limit, both in `signoff/pending` with their cause, beside the drop run's `tool:` row. Four different
+  patch structures left the grant paths 108 to 269 ps short: the selection and the copied cones add more delay than
+  the 35.4 ps that the base keeps of the arbiter's 100 ps reserve. Its database was built by the scripts of commit
+  1b67dd2. The hand-off views of all three revisions are built (`make handoff`). Release 1.0 is
+  not done: no single `make signoff` from a clean checkout has run every level.
 
 | target | specification | measured | state |
 |---|---|---|---|
