@@ -66,7 +66,7 @@ in ``runs/signoff.csv``). Timing that touches the SRAMs rests on their typical-o
        gatesim and power among them); open: slack, electrical and the drop run's ``tool:`` row.
        The own checks on this revision: flat setup -268.7 ps in func (the same paths), +29.8 and +38.4 ps in capture
        and shift, hold met; insertion 655.5 ps and skew 103.8 ps (551.7 to 655.5 ps), 16 ps later at the latest
-       register than the base, which was not traced. Scan shift and the four-state resets on this revision had not finished when this record was written.
+       register than the base, which was not traced. Scan shift through 4 and 36 chains and both four-state resets pass.
 
 Change order 1 on the routed engine first left two shorts that the route round's own router had not flagged: a via of
 a rerouted net on a held net's M2 wire (``net1040`` and ``u_config/_00844_`` on ``u_tail_array/_01404_``). The
