@@ -14,11 +14,12 @@ The specification is in `doc/spec.rst`, the ports and registers in `doc/interfac
 
 ## Status
 
-Figures below come from the runs recorded in `runs/signoff.csv` (`signoff run --record`) on the builds of commit
-283591e, and for change order 2 at the top of commit 1b67dd2: the engine's sixth pass, whose final stage make ran again there with the same database as result, and the
-cluster's eighth pass, which is the seventh pass's routed database with the final stage's closure rounds of that
-commit. The SRAMs have a typical-only timing view, so every timing figure that touches them is an estimate. `.ci/run` passed
-on commit c21b491, and the one later commit changes only this file and the closure record.
+Figures below come from the runs recorded in `runs/signoff.csv` (`signoff run --record`). The engine is its sixth
+pass, whose final stage make ran again at commit 283591e with the same database as result. The cluster is its eighth
+pass, the seventh pass's routed database with the final stage's closure rounds of that commit. Change order 2 at the
+top was built by the scripts of commit 1b67dd2. The SRAMs have a typical-only timing view, so every timing figure
+that touches them is an estimate. `.ci/run` passed on commit c21b491, and later commits change only this file and
+the closure record.
 
 - The engine (`rxe_engine`) is signed off: SIGNOFF PASS with 28 checks, and the project's own checks on it pass.
 - The cluster (`rxe_cluster`) reads SIGNOFF OPEN with 28 checks passing (run record "Cluster, eighth pass"). The one
