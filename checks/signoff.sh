@@ -27,11 +27,12 @@ sign_off() {
     echo "$design: ${verdict:-no verdict, see $logs/$design.log}" > "$results/$design"
 }
 
-# $1: label, then make's target and arguments
+# $1: label, then make's target and arguments. Three chains of own checks run beside the sign-off runs, one core
+# each by default (CHECKS_JOBS).
 own_check() {
     local label=$1
     shift
-    if make --no-print-directory "$@" > "$logs/$label.log" 2>&1; then
+    if make --no-print-directory CHECKS_JOBS="${CHECKS_JOBS:-1}" "$@" > "$logs/$label.log" 2>&1; then
         echo "$label: passed" > "$results/$label"
     else
         echo "$label: FAILED (see $logs/$label.log)" > "$results/$label"
@@ -50,10 +51,10 @@ sign_off_group() {
     wait
 }
 
-# Own checks of the base
+# Own checks of the base. The drop at the feed points reads the cluster's sign-off run, so it comes after it.
 base_checks() {
     local target
-    for target in own-checks scan-shift four-state-reset check-feed-drop; do
+    for target in own-checks scan-shift four-state-reset; do
         own_check "$target" "$target"
     done
 }
@@ -90,6 +91,7 @@ checks_eco2=$!
 # The engines ahead of the clusters, whose levels check reads the engine's verdict
 ( sign_off_group rxe_engine rxe_engine_eco1 rxe_engine_eco2 )
 ( sign_off_group rxe_cluster rxe_cluster_eco1 rxe_cluster_eco2 )
+own_check check-feed-drop check-feed-drop
 wait "$checks_base" "$checks_eco1" "$checks_eco2"
 
 # Summary in a fixed order

@@ -157,6 +157,64 @@ proc size_for_setup {mode margin limit {gain 0.1}} {
   puts [format "closure: %s mode, %d swaps, worst setup %.1f ps" $mode $swaps [worst_setup]]
 }
 
+# Repeaters on the worst path between from and to while it is under the margin: the longest net of the path with
+# a single load, if its driver and load lie more than reach um apart, gets a buffer halfway between them, and a
+# driver weaker than BUFx8 takes the repeater's BUFx12f. Wire delay grows with the square of the length, so halving
+# a net of 100 um or more saves more than the buffer costs.
+proc repeat_long_nets {mode margin limit from to {reach 80.0}} {
+  set repeaters 0
+  while {$repeaters < $limit} {
+    set path [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1 -sort_by_slack \
+      -from $from -to $to] 0]
+    if {$path eq "" || [get_property $path slack] >= $margin} {
+      break
+    }
+    set endpoint [get_property $path endpoint]
+    set before [get_property $path slack]
+    set longest 0.0
+    set chosen {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "input" || [get_cells -quiet -of_objects $pin] eq ""} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $loads] != 1 || [llength $driver] != 1} {
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x0 y0
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x1 y1
+      set length [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $::dbu}]
+      if {$length > $longest} {
+        set longest $length
+        set chosen [list $net $pin [expr {($x0 + $x1) / 2.0 / $::dbu}] [expr {($y0 + $y1) / 2.0 / $::dbu}]]
+      }
+    }
+    if {$longest < $reach} {
+      break
+    }
+    lassign $chosen net pin x y
+    set name closure_repeater$repeaters
+    set strong [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    set driver_master [get_property $driver ref_name]
+    insert_buffer -net $net -load_pins $pin -buffer_cell $strong -location [list $x $y] -buffer_name ${name}_buffer \
+      -net_name ${name}_net
+    # A weak buffer still drives the first half alone: it takes the repeater's strength
+    if {[regexp {^BUFx[2-6]f?_ASAP7} $driver_master]} {
+      replace_cell $driver $strong
+      set driver_master "$driver_master to BUFx12f_ASAP7_75t_L"
+    }
+    incr repeaters
+    puts [format "closure: %s mode, %s halfway along %s (%.1f um) after %s (%s), %s %.1f -> %.1f ps" $mode \
+      ${name}_buffer [get_full_name $net] $longest [get_full_name $driver] $driver_master [get_full_name $endpoint] \
+      $before [endpoint_slack $endpoint]]
+  }
+  puts [format "closure: %s mode, %d repeaters" $mode $repeaters]
+}
+
 # Test-mode reset into the core reset's copy on pclk
 # In capture and shift the tester drives rst_n 500 ps after the clock, and the crossing into the copy's first stage
 # is bounded by one functional period, which leaves about 120 ps from the pin. The test mux sits by the pin, and the
@@ -249,6 +307,17 @@ foreach mode {func capture shift} {
   }
   if {$mode eq "func"} {
     size_for_setup $mode 5.0 40
+    # Input ports into the engines. The engine's timing view is optimistic there: on the eighth pass the rounds'
+    # own timing read scan_in[12] into u_engine3 at +42.8 ps and the project's flat check at -0.3 ps. About 15 ps
+    # of that is the flat check's later port reference (the mean clock arrival over every register, the engines'
+    # own included: 590.1 against 575.1 ps), and the rest lies inside the engine, where the view leaves the pin
+    # about 39 ps more room than the flat netlist's hold buffer and register behind it. These paths are therefore
+    # held to 50 ps here. The path crosses the spine on single-load nets of 114 and 120 um, so its long nets get
+    # repeaters, and a weak buffer before one of them is sized up with it. Sizing the BUFx3 alone read +70 ps here,
+    # but its net came back from routing with 8% more capacitance and 28 ps more wire delay (-9.8 ps flat); a
+    # repeater behind the BUFx3 alone left 45 ps of wire delay on the first half (-6.3 ps flat).
+    repeat_long_nets "$mode engine inputs" 50.0 10 [all_inputs] \
+      [get_pins -of_objects [get_cells -quiet u_engine*] -filter "direction == input"]
     read_sdc $::reserve_sdc
     set reserve_pins [get_pins -of_objects [get_cells -of_objects $::arbiter_reserve_pins] -filter "name == D"]
     group_path -name arbiter_reserve -to $reserve_pins
