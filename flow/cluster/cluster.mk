@@ -123,6 +123,10 @@ $(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/hash/final
 	  $(CLUSTER_BUILD)/closure2 -D layout=$(shell realpath -m --relative-to=build/rxe_cluster $(CLUSTER_BUILD))/closure2/final
 	for kind in odb def v spef; do cp $(CLUSTER_BUILD)/closure2/final.$$kind $(CLUSTER_BUILD)/final.$$kind; done
 
+# The final stage writes the DEF, netlist and SPEF beside the database
+$(CLUSTER_BUILD)/final.def $(CLUSTER_BUILD)/final.v $(CLUSTER_BUILD)/final.spef: $(CLUSTER_BUILD)/final.odb
+	@test -f $@ || { echo "cluster: the final stage wrote no $@"; exit 1; }
+
 # GDS of the final DEF with the kit's cells, the engine left empty, and then the engine's own GDS put in by
 # merge_engine_gds.py, which keeps each of its cells as the engine's library draws it. The generated .lyt names its
 # LEFs relative to the DEF's folder, so it is written beside final.def; streamed from elsewhere, the vias would be lost.

@@ -136,6 +136,10 @@ $(ENGINE_BUILD)/final.odb: $(ENGINE_STAMPS)/final
 	  -rd tech_file=$(ENGINE_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ENGINE_LOGS)/gds.log 2>&1
 
+# The final stage writes the DEF, netlist, SPEF and GDS beside the database
+$(ENGINE_BUILD)/final.gds $(ENGINE_BUILD)/final.def $(ENGINE_BUILD)/final.v $(ENGINE_BUILD)/final.spef: $(ENGINE_BUILD)/final.odb
+	@test -f $@ || { echo "engine: the final stage wrote no $@"; exit 1; }
+
 # Views for the cluster, each corner in a session of its own
 # views_placed comes from the placed database with ideal clocks and serves the early cluster flow in CI. views comes
 # from the final database, with the built tree and extracted wires.
