@@ -119,6 +119,9 @@ $(ECO1_OUT)/views/rxe_engine.lef: $(ECO1_OUT)/final.odb flow/engine/views.tcl
 	  $(ECO_OPENROAD) flow/engine/views.tcl > $(ECO1_OUT)/logs/views_$(corner).log 2>&1 &&) true
 	cat $(@D)/rxe_engine_latency_*.txt > $(@D)/rxe_engine_latency.txt
 
+$(foreach corner,SS TT FF,$(ECO1_OUT)/views/rxe_engine_$(corner).lib): $(ECO1_OUT)/views/rxe_engine.lef
+	@test -f $@ || { echo "eco1: the views wrote no $@"; exit 1; }
+
 # Cells added or moved by the revision, against the specification's reserve
 $(ECO1_OUT)/reports/cells.txt: $(ECO1_OUT)/final.odb checks/eco_cells.py
 	python3 checks/eco_cells.py $(ECO_BASE)/final.def $(ECO1_OUT)/final.def --level engine --report $@.new
@@ -181,11 +184,14 @@ ECO2_ENGINE_FILES = $(addprefix $(ECO2_ENGINE_VIEWS)/rxe_engine,.lef _SS.lib _FF
 ECO_CLUSTER_RESULTS = results/asap7/rxe_cluster/base
 
 # Inputs from other flows, by content
-# The routed cluster and the revision's engine are read here and never built: as prerequisites they once set off the
-# engine's own final stage. Each stamp is rewritten only when a checksum changes.
+# The routed cluster and the revision's engine are order-only prerequisites: built when they are missing, as in an
+# empty build folder, while their dates never set off a stage here (as plain prerequisites they once set off the
+# engine's own final stage). Each stamp is rewritten only when a checksum changes.
 .PHONY: eco2-inputs-force
 eco2-inputs-force:
 
+$(ECO2_OUT)/inputs/base: | $(ECO_CLUSTER_BASE_FILES)
+$(ECO2_OUT)/inputs/engine: | $(ECO2_ENGINE_FILES)
 $(ECO2_OUT)/inputs/base $(ECO2_OUT)/inputs/engine: $(ECO2_OUT)/inputs/%: eco2-inputs-force
 	@mkdir -p $(@D)
 	@sha256sum $(if $(filter base,$*),$(ECO_CLUSTER_BASE_FILES),$(ECO2_ENGINE_FILES)) > $@.new
