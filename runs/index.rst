@@ -239,6 +239,16 @@ SRAMs' typical-only view with a 10% derate, so its slacks are estimates.
      - 0 router markers, DRC and LVS clean, SIGNOFF OPEN (slack, electrical, ir)
      - 270 cells changed (limit 400); 10 pins over 320 ps
      - `Closure record <closure.rst>`_
+   * - closure rounds with repeaters on input-port paths into the engines, on a copy of the eighth pass
+     - cluster
+     - final database, rounds' reports and flat check
+     - +18.9 (rounds), +3.9 (flat)
+     - 0
+     - +5.2
+     - 0
+     - 0 router markers (marker round); no sign-off run
+     - one repeater and one sized buffer beyond the eighth pass's rounds
+     - `Cluster closure: input ports into the engines <cluster_closure_inputs.rst>`_
 
 Other records: `Engine size against the tail state count <engine_tail_states.rst>`_,
 `Testbench, mutants and coverage <bench.rst>`_, `Sign-off on the placed databases <cluster_signoff_placed.rst>`_ and

@@ -18,8 +18,10 @@ Figures below come from the runs recorded in `runs/signoff.csv` (`signoff run --
 pass, whose final stage make ran again at commit 283591e with the same database as result. The cluster is its eighth
 pass, the seventh pass's routed database with the final stage's closure rounds of that commit. Change order 2 at the
 top was built by the scripts of commit 1b67dd2. The SRAMs have a typical-only timing view, so every timing figure
-that touches them is an estimate. `.ci/run` passed on commit c21b491, and later commits change only this file and
-the closure record.
+that touches them is an estimate. Commit 66f151c changed the cluster's closure rounds after these runs (see below),
+and commits 185f741 and 375814b the make rules that an empty build folder needs; no full sign-off has yet read a
+database built by them. `.ci/run` passed on commit 375814b, and later commits change only this file and the run
+records.
 
 - The engine (`rxe_engine`) is signed off: SIGNOFF PASS with 28 checks, and the project's own checks on it pass.
 - The cluster (`rxe_cluster`) reads SIGNOFF OPEN with 28 checks passing (run record "Cluster, eighth pass"). The one
@@ -37,13 +39,20 @@ the closure record.
 - The project's own checks on the cluster fail three items: insertion 639.4 ps and skew 106.4 ps (flat), flat setup
   -0.3 ps in func from `scan_in[12]` into an engine's scan input (the block-level sign-off reads +16.2 ps), and the
   arbiter's ECO reserve at +35.4 ps against 100 ps. Scan shift through all 36 chains and the four-state reset pass.
+  The closure rounds of commit 66f151c put a repeater on the long nets of input-port paths into the engines and size
+  a weak driver before it; run again on a copy of the eighth pass, the flat check passes at +3.9 ps (that path
+  +13.5 ps; record "Cluster closure: input ports into the engines"). The same record reads the clock window with
+  every top clock cell on its SLVT twin: 478.3 to 605.9 ps, so the window needs a trunk that brings the engines'
+  entries within about 20 ps of each other, not faster cells.
 - Change order 2 at the top is applied by script (`make eco2-cluster`, 270 of 400 cells, equivalence and frozen
-  items pass) and reads SIGNOFF OPEN with 27 checks passing: setup misses by 268.7 ps at SS on the grant paths and 10 pins are over the
-  transition limit, both in `signoff/pending` with their cause, beside the drop run's `tool:` row. Four different
-  patch structures left the grant paths 108 to 269 ps short: the selection and the copied cones add more delay than
-  the 35.4 ps that the base keeps of the arbiter's 100 ps reserve. Its database was built by the scripts of commit
-  1b67dd2. The hand-off views of all three revisions are built (`make handoff`). Release 1.0 is
-  not done: no single `make signoff` from a clean checkout has run every level.
+  items pass) and reads SIGNOFF OPEN with 27 checks passing: setup misses by 268.7 ps at SS on the grant paths and
+  10 pins are over the transition limit, both in `signoff/pending` with their cause, beside the drop run's `tool:`
+  row. Four different patch structures left the grant paths 108 to 269 ps short: the selection and the copied cones
+  add more delay than the 35.4 ps that the base keeps of the arbiter's 100 ps reserve. Its database was built by the
+  scripts of commit 1b67dd2. The hand-off views of all three revisions are built (`make handoff`).
+- Release 1.0 is not done. `make signoff` on a clean checkout of commit 375814b, with an empty build folder, was
+  started and had not finished when this was written; its first two starts, on 66f151c and 185f741, stopped at
+  once on make rules that only an empty build folder exercises, which those two commits fix.
 
 | target | specification | measured | state |
 |---|---|---|---|
