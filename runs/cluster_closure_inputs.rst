@@ -66,8 +66,31 @@ eighth pass's edits; they routed with no marker and the marker round found none.
    flat_timing: PASS
 
 The rounds' own reports on the kept copy read setup +18.9 ps at SS in func, +58.7 and +55.7 ps in capture and
-shift, hold +5.2 ps at FF, and no electrical miss, against +19.0, +59.5, +56.6 and +5.2 ps on the eighth pass. No
-sign-off run was made on this copy; the next full ``make signoff`` gives those figures.
+shift, hold +5.2 ps at FF, and no electrical miss, against +19.0, +59.5, +56.6 and +5.2 ps on the eighth pass.
+
+Sign-off of the kept copy
+-------------------------
+
+The kept copy's final database, DEF and netlist are byte for byte those that the run of ``make signoff`` on a clean
+checkout of commit 375814b later built (its SPEF differs only in its header). Its GDS was merged with the engine's by
+the cluster flow's own rule, and ``signoff run signoff/rxe_cluster.toml`` with ``-D layout`` on the copy (eight
+threads, not recorded) read:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 509 s
+           fail drop/VDD: 3.9531 % (at most 2), 27.7 mV at u_engine6 (366.36, 69.12) [open: tool: ...]
+           fail drop/VSS: 3.6146 % (at most 2), 25.3 mV at u_engine0 (77.88, 218.699) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 1556 s
+   SIGNOFF OPEN rxe_cluster (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+   figures: setup func SS +16.1 ps, capture and shift SS +55.9 ps, hold FF +5.2 ps, 0 router markers, 256.2 mW,
+            clock latency 532.0 ps and skew 57.9 ps as sign-off reads them with the engines as blocks
+   Maximum resident set size (kbytes): 8005108
+
+Change order 2 built on this copy by the committed scripts (``ECO_CLUSTER_BASE`` set to it, in a scratch folder; the
+patch is byte for byte the one built on the eighth pass) read, with ``--only slack,electrical``, setup -222.2 ps at
+SS on the grant paths (97 endpoints) and 17 pins over the 320 ps transition limit at SS (worst 434.9 ps), against
+-268.7 ps and 10 pins on the eighth pass: the items that ``signoff/pending`` lists for it stay open.
 
 .. image:: images/cluster_closure_inputs.png
 

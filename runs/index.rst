@@ -246,7 +246,7 @@ SRAMs' typical-only view with a 10% derate, so its slacks are estimates.
      - 0
      - +5.2
      - 0
-     - 0 router markers (marker round); no sign-off run
+     - 0 router markers, SIGNOFF OPEN (ir, tool), not recorded
      - one repeater and one sized buffer beyond the eighth pass's rounds
      - `Cluster closure: input ports into the engines <cluster_closure_inputs.rst>`_
 

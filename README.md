@@ -51,8 +51,18 @@ records.
   add more delay than the 35.4 ps that the base keeps of the arbiter's 100 ps reserve. Its database was built by the
   scripts of commit 1b67dd2. The hand-off views of all three revisions are built (`make handoff`).
 - Release 1.0 is not done. `make signoff` on a clean checkout of commit 375814b, with an empty build folder, was
-  started and had not finished when this was written; its first two starts, on 66f151c and 185f741, stopped at
-  once on make rules that only an empty build folder exercises, which those two commits fix.
+  started (its first two starts, on 66f151c and 185f741, stopped at once on make rules that only an empty build folder
+  exercises, which those two commits fix). It built every level of the base and both revisions to GDS and their
+  hand-off views, and its sign-off step had given the engine SIGNOFF PASS with 27 checks (the lock check not
+  applicable in that folder) when it was stopped by hand during the other sign-off runs; the sign-off step remains. It
+  reproduced byte for byte the engine's sixth-pass final database, DEF and netlist, the cluster's seventh-pass routed
+  database, change order 1's engine, and the final database of the record "Cluster closure: input ports into the
+  engines"; its change order 2 at the top equals the scratch build below.
+- Sign-off of that cluster database (the same bytes as the run's), without `--record`: SIGNOFF OPEN with 29 checks
+  passing, open only the drop run's `tool:` row; setup +16.1 ps in func and +55.9 ps in capture and shift at SS,
+  hold +5.2 ps at FF, 0 router markers, 256.2 mW. Change order 2 built on it by the committed scripts, in a scratch
+  folder (`--only slack,electrical`): setup -222.2 ps at SS on the grant paths and 17 pins over the transition
+  limit at SS (worst 434.9 ps), both items still open as `signoff/pending` lists them.
 
 | target | specification | measured | state |
 |---|---|---|---|
