@@ -249,6 +249,18 @@ SRAMs' typical-only view with a 10% derate, so its slacks are estimates.
      - 0 router markers, SIGNOFF OPEN (ir, tool), not recorded
      - one repeater and one sized buffer beyond the eighth pass's rounds
      - `Cluster closure: input ports into the engines <cluster_closure_inputs.rst>`_
+   * - clock trunk traced on the release run's database; the trunk alone in detailed routing, guides as saved and
+       widened by 1.2 um
+     - cluster
+     - global route and final databases read; trunk-only detailed route (not saved)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 router markers (trunk alone)
+     - engine entries 285.6 to 287.6 ps estimated, 305.4 to 333.8 ps extracted; trunk alone spread 15.1 ps, 5.6 ps
+       widened
+     - `Cluster clock trunk: global route against extraction <cluster_trunk_trace.rst>`_
 
 Other records: `Engine size against the tail state count <engine_tail_states.rst>`_,
 `Testbench, mutants and coverage <bench.rst>`_, `Sign-off on the placed databases <cluster_signoff_placed.rst>`_ and

@@ -187,6 +187,33 @@ $(CLUSTER_BUILD)/reports/3_place.png: $(CLUSTER_BUILD)/3_place.odb $(CLUSTER_FLO
 	openroad -no_init -exit $(CLUSTER_BUILD)/write_def.tcl > $(CLUSTER_BUILD)/logs/write_def.log 2>&1
 	QT_QPA_PLATFORM=offscreen klayout -z -rd def=$(CLUSTER_BUILD)/3_place.def -rd engine_lef=$(ENGINE_LEF) -rd png=$@ -r $(CLUSTER_FLOW)/picture.py
 
+# The clock trunk on the global route's estimate and on the final extraction, load by load, and its routed wires
+# by layer (reads the routed database; changes nothing)
+.PHONY: cluster-trunk-trace
+cluster-trunk-trace:
+	@mkdir -p $(CLUSTER_BUILD)/reports $(CLUSTER_BUILD)/logs
+	$(CLUSTER_ENV) TRUNK_STAGE=5_1_global_route TRUNK_OUT=$(CLUSTER_BUILD)/reports/trunk_global_route.txt \
+	  openroad -exit -no_init -threads 1 $(CLUSTER_FLOW)/trunk_trace.tcl > $(CLUSTER_BUILD)/logs/trunk_trace_gr.log 2>&1
+	$(CLUSTER_ENV) TRUNK_STAGE=final TRUNK_OUT=$(CLUSTER_BUILD)/reports/trunk_final.txt \
+	  openroad -exit -no_init -threads 1 $(CLUSTER_FLOW)/trunk_trace.tcl > $(CLUSTER_BUILD)/logs/trunk_trace_final.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -z -rd def=$(CLUSTER_BUILD)/final.def -rd png=$(CLUSTER_BUILD)/reports/trunk.png \
+	  -r $(CLUSTER_FLOW)/trunk_picture.py | tee $(CLUSTER_BUILD)/reports/trunk_layers.txt
+
+# The trunk alone in detailed routing on the global route's database, its M6 guides widened by TRUNK_WIDEN um, traced
+# and drawn (a probe of the trunk's routing; changes no stage's database)
+.PHONY: cluster-trunk-alone
+TRUNK_WIDEN ?= 0
+cluster-trunk-alone:
+	@mkdir -p $(CLUSTER_BUILD)/trunk_alone_$(TRUNK_WIDEN)
+	$(CLUSTER_ENV) TRUNK_WIDEN=$(TRUNK_WIDEN) TRUNK_ALONE_OUT=$(CLUSTER_BUILD)/trunk_alone_$(TRUNK_WIDEN) \
+	  openroad -exit -no_init -threads 4 $(CLUSTER_FLOW)/trunk_alone.tcl > $(CLUSTER_BUILD)/trunk_alone_$(TRUNK_WIDEN)/route.log 2>&1
+	$(CLUSTER_ENV) TRUNK_STAGE=alone TRUNK_SPEF=$(CLUSTER_BUILD)/trunk_alone_$(TRUNK_WIDEN)/trunk.spef \
+	  TRUNK_OUT=$(CLUSTER_BUILD)/trunk_alone_$(TRUNK_WIDEN)/trunk_trace.txt \
+	  openroad -exit -no_init -threads 1 $(CLUSTER_FLOW)/trunk_trace.tcl > $(CLUSTER_BUILD)/trunk_alone_$(TRUNK_WIDEN)/trace.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -z -rd def=$(CLUSTER_BUILD)/trunk_alone_$(TRUNK_WIDEN)/trunk.def \
+	  -rd png=$(CLUSTER_BUILD)/trunk_alone_$(TRUNK_WIDEN)/trunk.png -r $(CLUSTER_FLOW)/trunk_picture.py \
+	  | tee $(CLUSTER_BUILD)/trunk_alone_$(TRUNK_WIDEN)/trunk_layers.txt
+
 # Cell area and groups along the spine, for any stage's database (SPINE_STAGE=5_1_global_route, say)
 .PHONY: cluster-spine-map
 SPINE_STAGE ?= 3_place
