@@ -39,6 +39,7 @@ test:
 	bash tests/ci.sh
 
 # Every level to GDS, then the sign-off command at both levels and the project's own checks. It takes hours, so it
-# stays out of the landing checks.
-signoff: handoff
+# stays out of the landing checks. Change order 1's sign-off at the top reads the revision's own copy of the top's
+# database (eco1-cluster-gds), which no hand-off view needs.
+signoff: handoff eco1-cluster-gds
 	bash checks/signoff.sh

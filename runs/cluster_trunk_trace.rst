@@ -136,12 +136,77 @@ every engine within a few picoseconds of that the window would read roughly 520 
 picoseconds past 595 ps. This
 is an estimate from pieces, not a run.
 
+Fourth attempt: the full route with widened guides
+--------------------------------------------------
+
+The change was then tried on the whole cluster. A copy of the release run's global-route database had the trunk's
+15 long M6 guides widened by 1.2 um by a scratch script, the same edit that ``widen_trunk_guides`` in
+``flow/cluster/trunk_route.tcl`` now makes before the global-route stage saves its database, and the route stage,
+the final stage with its two closure rounds and the marker round ran on it with the committed scripts at the flow's
+8 threads, niced below the release run (detailed route 24 minutes, 0 markers; the marker round found none). make's
+own run of the changed global-route stage has not been run, so the trial's database is not yet one that make
+rebuilds.
+
+Every trunk net stayed on M6: at most 5.2 um of a net off M6 and M7 once routed (the pin stacks), against 66.3 um on
+the east half before. The final stage now stops when a trunk net runs more than 10 um off M6 and M7
+(``check_trunk_routed_layers``): it passes on the trial and stops on the release run's database (the second
+repeater's net, 11.0 um) and on a report line it cannot read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading (SS unless marked)
+     - Release run (guides as saved)
+     - Widened guides (trial)
+   * - Engine clock pins, final stage's report (middle of early and late)
+     - 255.7 to 280.7 ps
+     - 254.3 to 264.1 ps
+   * - Final stage before the closure rounds: func setup at SS, hold at FF
+     - -13.0 ps, -22.5 ps
+     - -8.3 ps, -2.5 ps
+   * - Own check, cluster insertion (limit 595 ps)
+     - 639.4 ps
+     - 620.3 ps (engine 1's configuration registers)
+   * - Own check, skew across the cluster (limit 100 ps)
+     - 106.4 ps
+     - 88.6 ps (531.7 to 620.3 ps), met
+   * - Own check, flat timing (func setup at SS, hold at FF)
+     - +3.9 ps, +5.2 ps
+     - +11.3 ps, +2.1 ps, met
+   * - Own check, arbiter reserve (100 ps)
+     - +35.4 ps
+     - +76.2 ps
+
+The own checks ran with ``make own-checks`` on the trial's netlist and SPEF and the release run's engine; SLVT
+share and utilization pass, the clock slew check is not applicable as before. The sign-off command was not run on
+the trial: the release run's sign-off was using the machine.
+
+What remains is the window's end, 25.3 ps past 595 ps. In the flat check the engines' entries now read 305.0 to
+317.6 ps (12.6 ps apart, 28.7 before), and each engine's registers follow 226.7 to 302.7 ps behind its entry. The
+clock window what-if (``flow/cluster/clock_vt_what_if.tcl``, now with ``WHAT_IF_CELLS`` to narrow the cells it
+swaps) read the trial flat at SS in func with only the trunk's twelve cells (root, repeaters, centre, middles,
+halves and the four taps) on their SLVT twins:
+
+.. code-block:: text
+
+   clock cells kept by 'clk_trunk_* clk_tap_*': 12
+   before: window 531.7 to 620.3 ps (88.6 ps); top 552.1 to 603.7 ps
+   slvt: window 497.3 to 586.1 ps (88.8 ps); top 522.6 to 574.1 ps
+   slvt: u_engine1 entry 283.7 ps, registers 510.2 to 586.1 ps (226.6 to 302.4 ps after entry)
+   slvt: u_engine7 entry 271.2 ps, registers 497.3 to 573.0 ps (226.0 to 301.8 ps after entry)
+
+Both limits of the window hold in that reading: 586.1 ps against 595 and 88.8 ps against 100. The same twelve cells
+were then put on their SLVT twins in a scratch copy of the trial's netlist (same footprint and pins, the trial's
+SPEF unchanged), and ``make check-insertion-delay`` and ``make check-flat-timing`` ran on it with the release run's
+engine: insertion 586.1 ps and skew 88.8 ps (497.3 to 586.1 ps), both met; flat setup +15.4 ps in func at SS
+(+85.0 and +94.5 ps in capture and shift) and hold +2.1 ps at FF, met in every mode at both corners. This is a
+what-if on a netlist that no flow stage wrote, not a built design.
+
 What it means for the next attempt
 ----------------------------------
 
-The cluster must be built again from the global route: the trunk's long M6 guides widened before the other nets are
-routed around it (the global route stage blocks the trunk's M6 and M7 gcells for the others, so the widened rows
-would be blocked too), the stage's layer check run again after detailed routing, and about 10 ps more taken off the
-trunk (its nine inverters on their SLVT twins, say, well inside the 25% share) so that the last register clears
-595 ps. This is the next step in the insertion row of the open items; it was not run here, since the release run
-of the same commit was under way.
+Widening the guides closes the skew and not the insertion. The next run builds the cluster with the trunk's twelve
+cells on their SLVT twins from the tree stage on (the cluster's cell lists then need the SLVT library for those
+cells only; twelve cells are far inside the 25% share) and with the widened guides, and signs it off. The insertion
+item stays in the open items until then.
+

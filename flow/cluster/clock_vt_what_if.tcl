@@ -1,7 +1,7 @@
 # What-if on the cluster's clock window: the arrival of every register clock pin of clk, flat, before and after the
 # top's clock buffers, inverters and clock gates take their SLVT twins (same footprint and pins, so no wire moves).
 # It changes no database. Run in sta with the environment of the project's flat checks (checks/own_checks.py) at SS
-# in func; the arrivals include the 5% derate of those checks.
+# in func; the arrivals include the 5% derate of those checks. WHAT_IF_CELLS narrows the cells swapped (see below).
 
 source [file join [file dirname [file normalize [info script]]] .. .. checks timing_session.tcl]
 
@@ -70,6 +70,26 @@ while {[llength $frontier]} {
   set frontier $next
 }
 puts "clock cells at the top: [dict size $seen]"
+
+# WHAT_IF_CELLS, when set, keeps only the clock cells whose names match one of its glob patterns (the trunk's, say:
+# "clk_trunk_* clk_tap_*")
+if {[info exists ::env(WHAT_IF_CELLS)] && $::env(WHAT_IF_CELLS) ne ""} {
+  dict for {name cell} $seen {
+    set keep 0
+    foreach pattern $::env(WHAT_IF_CELLS) {
+      if {[string match $pattern $name]} {
+        set keep 1
+      }
+    }
+    if {!$keep} {
+      dict unset seen $name
+    }
+  }
+  if {![dict size $seen]} {
+    error "what-if: no clock cell matches '$::env(WHAT_IF_CELLS)'"
+  }
+  puts "clock cells kept by '$::env(WHAT_IF_CELLS)': [dict size $seen] ([join [lsort [dict keys $seen]] { }])"
+}
 
 window before
 set swapped 0

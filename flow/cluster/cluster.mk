@@ -67,7 +67,8 @@ cluster_inputs_route := $(CLUSTER_BUILD)/hash/global_route $(CLUSTER_COMMON) $(C
 CLUSTER_CLOSURE_SCRIPTS = $(CLUSTER_FLOW)/closure_edits.tcl $(wildcard flow/eco/route_round.tcl flow/eco/route_pass.tcl \
   flow/eco/round_finish.tcl flow/eco/hold_wires.tcl flow/eco/clear_sites.tcl flow/eco/level.tcl \
   flow/eco/mend_round.sh flow/eco/mend_edits.tcl)
-cluster_inputs_final := $(CLUSTER_BUILD)/hash/route $(CLUSTER_COMMON) $(CLUSTER_FLOW)/finish.tcl $(ENGINE_LATENCY) \
+cluster_inputs_final := $(CLUSTER_BUILD)/hash/route $(CLUSTER_COMMON) $(CLUSTER_FLOW)/finish.tcl $(CLUSTER_FLOW)/trunk_route.tcl \
+                        $(ENGINE_LATENCY) \
                         $(CLUSTER_CLOSURE_SCRIPTS)
 cluster_inputs_gds := $(CLUSTER_BUILD)/hash/final $(wildcard $(ENGINE_GDS)) $(CLUSTER_FLOW)/merge_engine_gds.py
 

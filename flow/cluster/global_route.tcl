@@ -94,4 +94,6 @@ report_slack "capture, legalized" $slack_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_global_route_electrical_final.rpt
 
 check_trunk_layers
+# The detailed router gets room on M6 for the overlapping trunk nets
+widen_trunk_guides [trunk_nets] 1.2
 save_stage 5_1_global_route

@@ -5,15 +5,14 @@
 # couple to). The stage's own databases are not written.
 
 source [file join [file dirname [info script]] views.tcl]
+source [file join [file dirname [info script]] trunk_route.tcl]
 set out $::env(TRUNK_ALONE_OUT)
 set widen_um $::env(TRUNK_WIDEN)
 file mkdir $out
 read_db $build/5_1_global_route.odb
 set block [ord::get_db_block]
-set widen [expr {round($widen_um * [$block getDbUnitsPerMicron])}]
 
-set trunk 0
-set widened 0
+set trunk {}
 set others {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
@@ -24,28 +23,17 @@ foreach net [$block getNets] {
         $net setSpecial
         $net clearGuides
         lappend others $net
-        continue
-    }
-    incr trunk
-    if {$widen <= 0} {
-        continue
-    }
-    # Long M6 guides only (the runs along the spine), not the pin gcells' stacks
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        if {[[$guide getLayer] getName] ne "M6" || [$box dx] < 5 * [$box dy]} {
-            continue
-        }
-        set rect [odb::new_Rect [$box xMin] [expr {[$box yMin] - $widen}] [$box xMax] [expr {[$box yMax] + $widen}]]
-        odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $rect 0
-        incr widened
+    } else {
+        lappend trunk $net
     }
 }
+set widened 0
+if {$widen_um > 0} {
+    set widened [widen_trunk_guides $trunk $widen_um]
+}
+set trunk [llength $trunk]
 if {$trunk < 8} {
     error "trunk alone: $trunk nets with the clock_trunk rule, expected the trunk's eight or more"
-}
-if {$widen > 0 && $widened == 0} {
-    error "trunk alone: no M6 guide of the trunk was widened"
 }
 puts "trunk alone: $trunk trunk nets, $widened M6 guides widened by $widen_um um, [llength $others] other nets left out"
 

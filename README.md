@@ -113,6 +113,8 @@ by `make check-feed-drop`, which imports it.
 | `make cluster-bumps` | writes the bump feed points of the cluster's drop run from their generator |
 | `make check-feed-drop` | the top's drop at the engines' feed points, from the cluster's sign-off run |
 | `make early` | `signoff run --early` at both levels on the placed databases |
+| `make cluster-trunk-trace` | the clock trunk on the global route's estimate and on the final extraction, load by load, and its routed wires by layer |
+| `make cluster-trunk-alone` | the clock trunk alone in detailed routing on the global route's database (`TRUNK_WIDEN` widens its M6 guides), traced and drawn |
 
 Results go to `build/`, which the checkout does not hold. Each flow stage saves a database and runs again only when the
 content of its inputs changes.
