@@ -165,17 +165,21 @@ repeater's net, 11.0 um) and on a report line it cannot read.
      - -13.0 ps, -22.5 ps
      - -8.3 ps, -2.5 ps
    * - Own check, cluster insertion (limit 595 ps)
-     - 639.4 ps
+     - 640.3 ps
      - 620.3 ps (engine 1's configuration registers)
    * - Own check, skew across the cluster (limit 100 ps)
-     - 106.4 ps
+     - 106.4 ps (533.9 to 640.3 ps)
      - 88.6 ps (531.7 to 620.3 ps), met
    * - Own check, flat timing (func setup at SS, hold at FF)
-     - +3.9 ps, +5.2 ps
+     - +3.9 ps, +2.1 ps, met
      - +11.3 ps, +2.1 ps, met
    * - Own check, arbiter reserve (100 ps)
-     - +35.4 ps
+     - +35.2 ps
      - +76.2 ps
+
+.. image:: images/cluster_trunk_trial.png
+
+The trial's final layout (the top's M6 wiring over the engines' outlines), drawn by ``flow/cluster/picture.py``.
 
 The own checks ran with ``make own-checks`` on the trial's netlist and SPEF and the release run's engine; SLVT
 share and utilization pass, the clock slew check is not applicable as before. The sign-off command was not run on
