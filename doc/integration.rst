@@ -68,10 +68,10 @@ cluster's ``clk`` pin with theirs. All port budgets count from the mean register
      - Measured
    * - ``clk`` pin to the latest register or SRAM clock pin
      - 595 ps
-     - 639.4 ps (engine 2's configuration registers, flat timing with the 5% derate)
+     - 640.3 ps (engine 2's configuration registers, flat timing with the 5% derate)
    * - ``clk`` pin to each engine's clock pin
      - 245 ps
-     - 306.2 to 334.9 ps (at the first cell inside each engine, flat timing with the 5% derate)
+     - 305.4 to 333.8 ps (at the engines' clock pins, extracted, the engines as their timing views)
    * - Engine clock pin to any register or SRAM clock pin
      - 350 ps
      - 318.5 ps
@@ -80,18 +80,20 @@ cluster's ``clk`` pin with theirs. All port budgets count from the mean register
      - 75.6 ps with the SRAM pins
    * - Skew across the cluster
      - 100 ps
-     - 106.4 ps (533.0 to 639.4 ps)
+     - 106.4 ps (533.9 to 640.3 ps)
    * - Mean arrival at the top's registers
      - none
-     - 531.2 ps (the sign-off run's mean over the top's registers)
+     - 532.0 ps (the sign-off run's mean over the top's registers)
    * - ``pclk`` pin to any register
      - none
      - about 100 ps (global route)
 
-The measured figures come from the cluster's eighth pass around the signed-off engine, read on the extracted final
-databases by the project's own checks and the final stage's clock report. Every figure that includes an SRAM rests on
-its typical-only view, so all of them are estimates. The cluster's insertion and skew are over their targets by 44 ps
-and 6.4 ps, because the trunk reaches the engines later than planned.
+The measured figures come from one ``make signoff`` on a clean checkout of commit 4df5145 (the README's release
+run), read on the extracted final databases by the sign-off command and the project's own checks, and the engines'
+clock pins by ``make cluster-trunk-trace``. Every figure that includes an SRAM rests on its typical-only view, so all
+of them are estimates. The cluster's insertion and skew are over their targets by 45.3 ps and 6.4 ps, because the
+trunk reaches the engines later than planned and engines 1, 2, 5 and 6 later than the others: the detailed router
+took three pieces of the trunk off M6 (record "Cluster clock trunk: global route against extraction").
 
 Resets
 ------
@@ -179,19 +181,20 @@ the bump pads, so the drop in the package and in the bumps themselves is not par
    * - Engine
      - 1%
      - The M5 points under the top's M6 straps
-     - 0.63% (4.4 mV)
+     - 0.71% (4.9 mV)
    * - Top
      - 2%
      - The bump pads on the M9 straps
-     - 3.97% on VDD and 3.63% on VSS, worst over the engines
+     - 3.95% on VDD and 3.61% on VSS, worst over the engines
    * - Rail
      - 3%
      -
-     - about 4.6% on VDD, the sum of the two
+     - about 4.7% on VDD as the drop run models the engines (sum of the two); 0.71% + 1.71% = 2.42% on VSS with
+       the engines' current spread over their straps (own check)
 
-Each SRAM is counted at 2.5 mW. An engine drew 31.8 mW on the testbench's workload, 28.7 mW of it in the SRAMs
-(estimate, from the SRAMs' typical view). The cluster drew 257.3 mW on the same workload (sign-off's power check, cluster
-flow of commit a653c3f), an estimate on the same view. The drop figures hold only for
+Each SRAM is counted at 2.5 mW. An engine drew 31.6 mW on the testbench's workload, 28.7 mW of it in the SRAMs
+(estimate, from the SRAMs' typical view). The cluster drew 256.2 mW on the same workload (sign-off's power check in the release
+run of commit 4df5145), an estimate on the same view. The drop figures hold only for
 the bump pattern above. If the chip places the cluster so that its bumps fall elsewhere (another pitch or offset, or a
 mirrored cluster), the generator's offsets must be set to match and the top's drop run repeated.
 
@@ -360,9 +363,10 @@ Open points
 - The top's drop run feeds each engine's current in at its centre line and reads 3.95% (VDD) and 3.61% (VSS). With the
   current spread over the engines' straps, the project's own solve reads 0.97% and 1.71% at the worst feed point, so
   the top's share of 2% holds only by that check.
-- The engines' clock pins see ``clk`` 306.2 to 334.9 ps after the pin (flat, with the 5% derate), over the 245 ps
-  that the plan gave them.
-- Flat timing reads -0.3 ps of setup at the slow corner in func from ``scan_in[12]`` into an engine's scan input, a
-  path that only shift mode uses. The block-level sign-off reads it with margin.
+- The engines' clock pins see ``clk`` 305.4 to 333.8 ps after the pin, over the 245 ps that the plan gave them, and
+  the window misses its 595 ps end (640.3 ps) and its 100 ps width (106.4 ps). A rebuilt trunk (its M6 guides widened,
+  its twelve cells on SLVT) read 497.3 to 586.1 ps in a what-if; until a signed-off build has it, the figures above
+  stand.
 - The bump pattern is our assumption of the chip's array, not the chip's own bump map.
-- Change order 2 has no routed database yet, so ``make handoff-eco2`` has nothing to copy.
+- Change order 2's top misses setup by 222.2 ps at the slow corner on the arbiter's grant paths and has 17 pins over
+  the transition limit, so its hand-off views (``make handoff-eco2``) come from a database that misses timing.

@@ -249,6 +249,18 @@ SRAMs' typical-only view with a 10% derate, so its slacks are estimates.
      - 0 router markers, SIGNOFF OPEN (ir, tool), not recorded
      - one repeater and one sized buffer beyond the eighth pass's rounds
      - `Cluster closure: input ports into the engines <cluster_closure_inputs.rst>`_
+   * - release run: one make signoff on a clean checkout of commit 4df5145, empty build folder, SIGNOFF_RECORD=1
+     - every level, base and both revisions
+     - GDS, hand-off views, sign-off at every level, own checks
+     - engine +16.7; cluster +16.1 (func); ECO 2 top -222.2 (grant paths)
+     - 0 (base)
+     - engine +2.1; cluster +5.2
+     - 0
+     - 0 router markers, DRC and LVS clean; engines SIGNOFF PASS, cluster OPEN (ir, tool), ECO 1 top FAIL on a missing
+       database, OPEN (frozen, ir, tools) once run again, ECO 2
+       top OPEN (slack, electrical, ir)
+     - window 640.3 ps and 106.4 ps, arbiter reserve +35.2 ps (own checks, failing)
+     - `Closure record <closure.rst>`_
    * - clock trunk traced on the release run's database; the trunk alone in detailed routing, guides as saved and
        widened by 1.2 um
      - cluster

@@ -14,63 +14,65 @@ The specification is in `doc/spec.rst`, the ports and registers in `doc/interfac
 
 ## Status
 
-Figures below come from the runs recorded in `runs/signoff.csv` (`signoff run --record`). The engine is its sixth
-pass, whose final stage make ran again at commit 283591e with the same database as result. The cluster is its eighth
-pass, the seventh pass's routed database with the final stage's closure rounds of that commit. Change order 2 at the
-top was built by the scripts of commit 1b67dd2. The SRAMs have a typical-only timing view, so every timing figure
-that touches them is an estimate. Commit 66f151c changed the cluster's closure rounds after these runs (see below),
-and commits 185f741 and 375814b the make rules that an empty build folder needs; no full sign-off has yet read a
-database built by them. `.ci/run` passed on commit 375814b, and later commits change only this file and the run
-records.
+Figures below come from one `make signoff` (with `SIGNOFF_RECORD=1`) on a clean checkout of commit 4df5145 with an
+empty build folder, on 26 December 2026 from 10:06 to 14:59 UTC. It built every level of the base and both
+revisions to GDS and their hand-off views, then ran the sign-off command at every level and the project's own
+checks; `runs/signoff.csv` holds the figures that it recorded. It reproduced byte for byte the engine's sixth-pass
+final database and the cluster's final database of the record "Cluster closure: input ports into the engines". The
+SRAMs have a typical-only timing view, so every timing figure that touches them is an estimate.
 
-- The engine (`rxe_engine`) is signed off: SIGNOFF PASS with 28 checks, and the project's own checks on it pass.
-- The cluster (`rxe_cluster`) reads SIGNOFF OPEN with 28 checks passing (run record "Cluster, eighth pass"). The one
-  open item is the drop run, a `tool:` row in `signoff/pending`: it ties each engine's whole current to the straps at
+One make rule was missing: change order 1's sign-off at the top reads the revision's own copy of the top's database,
+which no target of `make signoff` built, so that run stopped on missing files (SIGNOFF FAIL, 6 checks passing). The
+rule's recipe, a copy of the top's final database, was then run by hand in the same build folder and that one
+sign-off run again with `--record`; its figures below come from that second run. Commit 15fd1f7 makes `make signoff`
+build the copy. Release 1.0 is therefore not claimed: it needs one `make signoff` that runs through without a hand
+step, and the levels below that read SIGNOFF OPEN stay open in any case.
+- Engine (`rxe_engine`): SIGNOFF PASS with 28 checks; setup +16.7 ps at SS, hold +2.1 ps at FF, 0 router markers, DRC
+  and LVS clean, 31.6 mW, drop 0.71%.
+- Cluster (`rxe_cluster`): SIGNOFF OPEN with 28 checks passing; the one open item is the drop run, a `tool:` row in
+  `signoff/pending` (tried again with signoff 1.6d in this run): it ties each engine's whole current to the straps at
   the engine's centre line and reads 3.95% VDD and 3.61% VSS, while `make check-feed-drop` on the same run, with the
-  engines' current spread over their straps, reads the top's share within its 2%. Setup, hold, transition, DRC, LVS,
-  routing, equivalence, gate-level simulation and power pass.
-- Change order 1 is applied by script to the signed-off engine (`make eco1-engine`) and reads SIGNOFF PASS with 29
-  checks at the engine. Its cluster, the eighth-pass top with the revised engine, reads SIGNOFF OPEN with 28 checks
-  passing: the drop run's `tool:` row and the frozen check, which cannot judge the top's database against its own
-  byte copy (also a `tool:` row). Change order 2 at the engine, the same layout, reads SIGNOFF PASS with 29 checks.
-  `make eco1-engine` run again into a scratch folder with the committed scripts gave the same final DEF and netlist
-  byte for byte. The hand-off views of the base and of change order 1 (`make handoff-base`, `make handoff-eco1`) are
-  built from these databases.
-- The project's own checks on the cluster fail three items: insertion 639.4 ps and skew 106.4 ps (flat), flat setup
-  -0.3 ps in func from `scan_in[12]` into an engine's scan input (the block-level sign-off reads +16.2 ps), and the
-  arbiter's ECO reserve at +35.4 ps against 100 ps. Scan shift through all 36 chains and the four-state reset pass.
-  The closure rounds of commit 66f151c put a repeater on the long nets of input-port paths into the engines and size
-  a weak driver before it; run again on a copy of the eighth pass, the flat check passes at +3.9 ps (that path
-  +13.5 ps; record "Cluster closure: input ports into the engines"). The same record reads the clock window with
-  every top clock cell on its SLVT twin: 478.3 to 605.9 ps, so the window needs a trunk that brings the engines'
-  entries within about 20 ps of each other, not faster cells.
-- Change order 2 at the top is applied by script (`make eco2-cluster`, 270 of 400 cells, equivalence and frozen
-  items pass) and reads SIGNOFF OPEN with 27 checks passing: setup misses by 268.7 ps at SS on the grant paths and
-  10 pins are over the transition limit, both in `signoff/pending` with their cause, beside the drop run's `tool:`
-  row. Four different patch structures left the grant paths 108 to 269 ps short: the selection and the copied cones
-  add more delay than the 35.4 ps that the base keeps of the arbiter's 100 ps reserve. Its database was built by the
-  scripts of commit 1b67dd2. The hand-off views of all three revisions are built (`make handoff`).
-- Release 1.0 is not done. `make signoff` on a clean checkout of commit 375814b, with an empty build folder, was
-  started (its first two starts, on 66f151c and 185f741, stopped at once on make rules that only an empty build folder
-  exercises, which those two commits fix). It built every level of the base and both revisions to GDS and their
-  hand-off views, and its sign-off step had given the engine SIGNOFF PASS with 27 checks (the lock check not
-  applicable in that folder) when it was stopped by hand during the other sign-off runs; the sign-off step remains. It
-  reproduced byte for byte the engine's sixth-pass final database, DEF and netlist, the cluster's seventh-pass routed
-  database, change order 1's engine, and the final database of the record "Cluster closure: input ports into the
-  engines"; its change order 2 at the top equals the scratch build below.
-- Sign-off of that cluster database (the same bytes as the run's), without `--record`: SIGNOFF OPEN with 29 checks
-  passing, open only the drop run's `tool:` row; setup +16.1 ps in func and +55.9 ps in capture and shift at SS,
-  hold +5.2 ps at FF, 0 router markers, 256.2 mW. Change order 2 built on it by the committed scripts, in a scratch
-  folder (`--only slack,electrical`): setup -222.2 ps at SS on the grant paths and 17 pins over the transition
-  limit at SS (worst 434.9 ps), both items still open as `signoff/pending` lists them.
+  engines' current spread over their straps, reads 0.97% VDD and 1.71% VSS at the worst feed point and 1.21% and 1.62%
+  at the worst top node, within the top's 2% (with the engine's 0.71%, at most 2.42% of the 3% per rail). Setup +16.1
+  ps in func and +55.9 ps in capture and shift at SS, hold +5.2 ps at FF, 0 router markers, DRC, LVS, equivalence,
+  gate-level simulation and power (256.2 mW) pass.
+- Change order 1 at the engine (`make eco1-engine`, 175 cells added of 300): SIGNOFF PASS with 29 checks, setup +17.1
+  ps, hold +2.5 ps. At the top (the base top with the revised engine in its stream and views, 0 cells changed):
+  SIGNOFF OPEN with 28 checks passing in the second run; open are the drop run and the frozen check, which cannot
+  judge the top's database against its own byte copy (both `tool:` rows, tried again in this run; the own count
+  `checks/eco_cells.py` reads 0 cells changed at the top). Setup +16.1 ps, hold +5.2 ps, 256.2 mW.
+- Change order 2 at the engine (the same layout as change order 1, judged with the revision's sources): SIGNOFF PASS
+  with 29 checks. At the top (`make eco2-cluster`: 121 cells added, 151 resized and 88 moved, 272 counted against the
+  400 by `checks/eco_cells.py`; equivalence and frozen items pass): SIGNOFF OPEN with 27 checks passing; setup -222.2
+  ps at SS on the grant paths (97 endpoints), 17 pins over the 320 ps transition limit at SS (worst 434.9 ps), and the
+  drop run's `tool:` row, all three in `signoff/pending`. Four different patch structures left the grant paths 108 to
+  269 ps short: the selection and the copied cones add more delay than the 35.2 ps that the base keeps of the
+  arbiter's 100 ps reserve.
+- Own checks, base: flat timing passes in every mode at SS and FF (setup +3.9 ps, hold +2.1 ps), SLVT share and
+  utilization pass, scan shift through 4 and 36 chains and the four-state reset at both levels pass; the clock-path
+  slew check is not applicable (the SDC sets no clock-path transition limit). Two fail: the cluster's clock window,
+  640.3 ps against 595 ps with 106.4 ps of skew (533.9 to 640.3 ps) against 100 ps, and the arbiter's ECO reserve,
+  +35.2 ps against 100 ps. Change order 1: flat timing, SLVT, utilization, scan shift and both four-state resets pass;
+  the window reads 640.3 ps and 106.2 ps. Change order 2: the same pass, flat setup fails with the grant paths (-222.2
+  ps) and the window reads 659.4 ps and 104.8 ps.
+- The clock window's cause is traced (record "Cluster clock trunk: global route against extraction"): the detailed
+  router put 55 um and 21.5 um of the trunk's inner branches and 8.6 um of a repeater net on M4, because each long M6
+  guide of the trunk is one gcell row shared by overlapping trunk nets. Commit 15fd1f7 widens those guides in the
+  global route stage and stops the final stage on a trunk net more than 10 um off M6 and M7. Tried on a copy of this
+  run's global route (routed, closed, own checks; not signed off): skew 88.6 ps (met), insertion 620.3 ps, flat timing
+  met, arbiter reserve +76.2 ps. A what-if with the trunk's twelve cells on their SLVT twins reads 497.3 to 586.1 ps
+  with flat timing met; that is the next step. No `make signoff` has yet built the cluster with these changes, so
+  main's cluster flow is ahead of the figures below.
+- CI (`.ci/run` on a clean clone, empty HOME) passed 12 of 12 on commit 4df5145 before this run and on commit 463cd1f
+  after it; later commits change only documents and the run table.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1,250 ps | engine +16.7 ps; cluster +16.2 ps (func), +56 ps in the test modes | met |
+| core clock, setup at SS with 5% OCV | 1,250 ps | engine +16.7 ps; cluster +16.1 ps (func), +55.9 ps in the test modes; flat +3.9 ps | met |
 | hold at FF, every mode | met | engine +2.1 ps; cluster +5.2 ps | met (estimate) |
-| insertion, cluster pin to flop / inside an engine | 595 ps / 350 ps | cluster 639.4 ps (flat, own check) / engine 318.5 ps | met at the engine, open at the cluster |
-| skew per engine / across the cluster | 80 ps / 100 ps | 75.6 ps with the SRAM pins / 106.4 ps (533.0 to 639.4 ps) | met at the engine, open at the cluster |
-| engine clock entry from the cluster pin | 245 ps | 306.2 to 334.9 ps extracted (first cell inside each engine) | open |
+| insertion, cluster pin to flop / inside an engine | 595 ps / 350 ps | cluster 640.3 ps (flat, own check) / engine 318.5 ps | met at the engine, open at the cluster |
+| skew per engine / across the cluster | 80 ps / 100 ps | 75.6 ps with the SRAM pins / 106.4 ps (533.9 to 640.3 ps) | met at the engine, open at the cluster |
+| engine clock entry from the cluster pin | 245 ps | 305.4 to 333.8 ps extracted at the engines' clock pins (`make cluster-trunk-trace`) | open |
 | SLVT share | at most 25% | 2 cells in the engine, none at the top | met |
 | static IR drop per rail | 1% engine, 2% top | engine 0.71%; top 3.95% (VDD) and 3.61% (VSS) as the drop run models the engines, 0.97% and 1.71% at the feed points with their current spread (own check) | met at the engine, open at the top (tool) |
 | transition | 320 ps | both levels met | met |
@@ -78,8 +80,8 @@ records.
 | throughput | 7.84 bytes/cycle | 7.99 | met in RTL simulation |
 | scan shift, four-state reset | every chain, no unknown control output | engine 4 chains, cluster 36 chains, both resets pass at both levels | met |
 | mutants, both levels | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | met |
-| coverage, lines and branches | 90% | 99.5% and 99.5% (engine), in CI | met |
-| ECO reserve | 100 ps, 10% free sites, leaf room | engine counters +201.1 ps, 64.5% free, room; cluster arbiter +35.4 ps, 70.9% free, room | met at the engine, open at the cluster |
+| coverage, lines and branches | 90% | 99.5% and 99.5% (engine), 99.7% and 99.4% (cluster) | met |
+| ECO reserve | 100 ps, 10% free sites, leaf room | engine counters +201.1 ps, 64.5% free, room; cluster arbiter +35.2 ps, 70.9% free, room | met at the engine, open at the cluster |
 
 Both levels end their final stage with closure rounds: new and resized cells for what routing left, placed with every
 other cell locked and routed alone while every other net keeps its wires (`flow/eco/route_round.tcl`), and the
