@@ -64,7 +64,7 @@ step, and the levels below that read SIGNOFF OPEN stay open in any case.
   with flat timing met; that is the next step. No `make signoff` has yet built the cluster with these changes, so
   main's cluster flow is ahead of the figures below.
 - CI (`.ci/run` on a clean clone, empty HOME) passed 12 of 12 on commit 4df5145 before this run and on commit 463cd1f
-  after it; later commits change only documents and the run table.
+  after it; later commits change only documents and run records (`runs/`).
 
 | target | specification | measured | state |
 |---|---|---|---|
