@@ -32,8 +32,18 @@ sign_off() {
 own_check() {
     local label=$1
     shift
+    local not_applicable
     if make --no-print-directory CHECKS_JOBS="${CHECKS_JOBS:-1}" "$@" > "$logs/$label.log" 2>&1; then
-        echo "$label: passed" > "$results/$label"
+        # A check with nothing to judge says so in its log ("NAME: NOT APPLICABLE, reason"), and the summary names it:
+        # a target whose every check had nothing to judge reads not applicable, not passed
+        not_applicable=$(grep -oE '^[a-z_]+: NOT APPLICABLE' "$logs/$label.log" | cut -d : -f 1 | paste -sd , -)
+        if [[ -z $not_applicable ]]; then
+            echo "$label: passed" > "$results/$label"
+        elif grep -qE '^[a-z_]+: PASS' "$logs/$label.log"; then
+            echo "$label: passed ($not_applicable not applicable)" > "$results/$label"
+        else
+            echo "$label: not applicable ($not_applicable)" > "$results/$label"
+        fi
     else
         echo "$label: FAILED (see $logs/$label.log)" > "$results/$label"
     fi
@@ -110,7 +120,7 @@ for name in rxe_engine rxe_cluster rxe_engine_eco1 rxe_cluster_eco1 rxe_engine_e
     line=$(cat "$results/$name")
     echo "$line"
     case $line in
-        *": SIGNOFF PASS "*|*": passed") ;;
+        *": SIGNOFF PASS "*|*": passed"|*": passed ("*|*": not applicable ("*) ;;
         *) status=1 ;;
     esac
 done
