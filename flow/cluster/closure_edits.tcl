@@ -89,7 +89,8 @@ proc same_function {master} {
     return {}
   }
   set masters {}
-  foreach cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_*] {
+  # LVT only: the top's SLVT serves the clock trunk alone
+  foreach cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_L] {
     set name [get_name $cell]
     if {[regexp "^${function}x\[0-9\]+f?_ASAP7_75t_\[A-Z\]+\$" $name] && $name ni $masters} {
       lappend masters $name

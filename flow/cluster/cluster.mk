@@ -20,9 +20,11 @@ ENGINE_LATENCY ?= $(wildcard $(ENGINE_VIEWS)/rxe_engine_latency*.txt)
 ENGINE_GDS ?= build/rxe_engine/final.gds
 
 CLUSTER_PLATFORM = $(FLOW_HOME)/platforms/asap7
+# The SLVT library gives only the clock trunk's cells (flow/cluster/cts.tcl); every other cell is LVT.
 CLUSTER_LEFS = $(CLUSTER_PLATFORM)/lef/asap7_tech_1x_201209.lef $(CLUSTER_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(ENGINE_LEF)
-CLUSTER_CELL_GDS = $(CLUSTER_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
+  $(CLUSTER_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ENGINE_LEF)
+CLUSTER_CELL_GDS = $(CLUSTER_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(CLUSTER_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # DFFHQx4 has no scan twin, and the platform's own list must be repeated when it is overridden
 CLUSTER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

@@ -51,22 +51,28 @@ set centre_x [expr {($west_x + $east_x) / 2}]
 # from the pin to a tap then passes six inverters: two repeaters, the centre, two on each half, and the tap itself.
 # These segments only pay off when they run straight, so global route takes the trunk first and alone
 # (global_route_nets.tcl): routed with the other nets, it zigzagged through the spine and read 75 ps later.
-set root_net [clock_buffer clk_trunk_root BUFx16f_ASAP7_75t_L 2.0 $spine_y $clock_net]
+# The trunk's twelve cells (root, repeaters, centre, halves and the four engine taps) are SLVT, the only SLVT cells
+# of the top. With them LVT, the routed cluster's register clock pins read 533.9 to 640.3 ps at SS, over the
+# window's end of 595 ps; the same twelve cells on their SLVT twins (same footprint and pins) read 497.3 to
+# 586.1 ps on that database, with flat timing met in every mode (flow/cluster/clock_vt_what_if.tcl with
+# WHAT_IF_CELLS "clk_trunk_* clk_tap_*"; record "Cluster clock trunk: global route against extraction").
+set trunk_flavor SL
+set root_net [clock_buffer clk_trunk_root BUFx16f_ASAP7_75t_$trunk_flavor 2.0 $spine_y $clock_net]
 set repeater_net $root_net
 set repeater_nets {}
 foreach index {1 2} {
-    set repeater_net [clock_buffer clk_trunk_repeater_$index INVx13_ASAP7_75t_L [expr {$centre_x * $index / 3.0}] \
+    set repeater_net [clock_buffer clk_trunk_repeater_$index INVx13_ASAP7_75t_$trunk_flavor [expr {$centre_x * $index / 3.0}] \
         $spine_y $repeater_net]
     lappend repeater_nets $repeater_net
 }
-set centre_net [clock_buffer clk_trunk_centre INVx13_ASAP7_75t_L $centre_x $spine_y $repeater_net]
+set centre_net [clock_buffer clk_trunk_centre INVx13_ASAP7_75t_$trunk_flavor $centre_x $spine_y $repeater_net]
 set half_nets {}
 set middle_nets {}
 foreach side {west east} half_x [list $west_x $east_x] {
-    set middle_net [clock_buffer clk_trunk_${side}_middle INVx13_ASAP7_75t_L [expr {($centre_x + $half_x) / 2}] \
+    set middle_net [clock_buffer clk_trunk_${side}_middle INVx13_ASAP7_75t_$trunk_flavor [expr {($centre_x + $half_x) / 2}] \
         $spine_y $centre_net]
     lappend middle_nets $middle_net
-    lappend half_nets [clock_buffer clk_trunk_$side INVx13_ASAP7_75t_L $half_x $spine_y $middle_net]
+    lappend half_nets [clock_buffer clk_trunk_$side INVx13_ASAP7_75t_$trunk_flavor $half_x $spine_y $middle_net]
 }
 set trunk_nets [list $clock_net $root_net {*}$repeater_nets $centre_net {*}$middle_nets {*}$half_nets]
 
@@ -80,7 +86,7 @@ set register_nets {}
 set gate_nets {}
 foreach column {0 1 2 3} x $tap_x {
     set half_net [lindex $half_nets [expr {$column / 2}]]
-    set engine_net [clock_buffer clk_tap_$column INVx13_ASAP7_75t_L $x $spine_y $half_net]
+    set engine_net [clock_buffer clk_tap_$column INVx13_ASAP7_75t_$trunk_flavor $x $spine_y $half_net]
     foreach engine [list [lindex $engines $column] [lindex $engines [expr {$column + 4}]]] {
         set pin [$engine findITerm clk]
         $pin disconnect

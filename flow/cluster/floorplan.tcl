@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] views.tcl]
 read_libraries
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $::env(ENGINE_LEF)
 read_verilog $build/1_synth.v
 link_design rxe_cluster

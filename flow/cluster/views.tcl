@@ -11,6 +11,8 @@ proc read_libraries {} {
         foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_LVT_${tag}_nldm_2*.lib*]] {
             read_liberty -corner $corner $lib
         }
+        # The clock trunk's SLVT cells (cts.tcl); set_parasitics bars the flavor to repair
+        read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_${tag}_nldm_220122.lib.gz
     }
     read_liberty -corner slow $::env(ENGINE_LIB_SLOW)
     read_liberty -corner fast $::env(ENGINE_LIB_FAST)
@@ -29,6 +31,8 @@ proc set_parasitics {} {
     set_routing_layers -signal M2-M7 -clock M6-M7
     set_wire_rc -clock -layer M6
     set_dont_use $::env(CLUSTER_DONT_USE)
+    # SLVT serves the clock trunk's cells alone, which cts.tcl places by name: repair and the balance keep to LVT
+    set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 }
 
 # One netlist serves every mode, so the flow leaves scan_en and test_mode free and repair also

@@ -147,8 +147,10 @@ $(ECO1_SIGNOFF_OUT)/pass: $(ECO1_OUT)/final.odb $(ECO1_OUT)/final.gds signoff/rx
 # The cluster's stream with a revised engine: the top is unchanged by ECO 1, so its final DEF is streamed with the
 # engine left empty and the revision's engine GDS is merged in. The layer file names its LEFs from the DEF's folder.
 ECO_CLUSTER_BASE ?= build/rxe_cluster
+# The top's cells are LVT, apart from the clock trunk's SLVT cells
 ECO_CLUSTER_LEFS = $(ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef $(ECO_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(ECO_BASE)/views/rxe_engine.lef
+  $(ECO_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ECO_BASE)/views/rxe_engine.lef
+ECO_CLUSTER_CELL_GDS = $(ECO_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(ECO_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 .PHONY: eco1-cluster-gds
 eco1-cluster-gds: $(ECO1_OUT)/rxe_cluster.gds $(ECO1_OUT)/rxe_cluster.odb
@@ -161,7 +163,7 @@ $(ECO1_OUT)/rxe_cluster.gds: $(ECO1_OUT)/final.gds $(ECO_CLUSTER_BASE)/final.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ECO_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(@D)/rxe_cluster.lyt --lef-files $(ECO_CLUSTER_LEFS) --reference-dir $(ECO_CLUSTER_BASE)
 	GDS_ALLOW_EMPTY='fakeram.*|rxe_engine' klayout -zz -rd design_name=rxe_cluster \
-	  -rd in_def=$(ECO_CLUSTER_BASE)/final.def -rd in_files="$(ECO_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds" \
+	  -rd in_def=$(ECO_CLUSTER_BASE)/final.def -rd in_files="$(ECO_CLUSTER_CELL_GDS)" \
 	  -rd seal_file= -rd out_file=$(@D)/rxe_cluster_top.gds \
 	  -rd tech_file=$(@D)/rxe_cluster.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/logs/cluster_gds.log 2>&1
@@ -320,13 +322,13 @@ $(ECO2_OUT)/reports/round_check.txt: $(ECO2_OUT)/final.odb $(ECO2_OUT)/rxe_clust
 
 # The top's stream with the engine left empty, and the revision's engine merged in
 ECO2_CLUSTER_LEFS = $(ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef $(ECO_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(ECO2_ENGINE_VIEWS)/rxe_engine.lef
+  $(ECO_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ECO2_ENGINE_VIEWS)/rxe_engine.lef
 
 $(ECO2_OUT)/rxe_cluster.gds: $(ECO2_OUT)/final.odb $(ECO2_OUT)/inputs/engine
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ECO_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(@D)/rxe_cluster.lyt --lef-files $(ECO2_CLUSTER_LEFS) --reference-dir $(@D)
 	GDS_ALLOW_EMPTY='fakeram.*|rxe_engine' klayout -zz -rd design_name=rxe_cluster -rd in_def=$(@D)/final.def \
-	  -rd in_files="$(ECO_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds" -rd seal_file= \
+	  -rd in_files="$(ECO_CLUSTER_CELL_GDS)" -rd seal_file= \
 	  -rd out_file=$(@D)/rxe_cluster_top.gds -rd tech_file=$(@D)/rxe_cluster.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/logs/gds.log 2>&1
 	klayout -zz -rd top=$(@D)/rxe_cluster_top.gds -rd engine=$(ECO2_ENGINE_GDS) -rd cell=rxe_engine -rd out=$@ \

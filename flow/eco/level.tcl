@@ -34,6 +34,8 @@ switch -- $eco_level {
     # flow names them (ENGINE_LIB_SLOW, ENGINE_LIB_FAST, CLUSTER_SDC, CLUSTER_DONT_USE, CLUSTER_BUILD)
     source [file join [file dirname [info script]] .. cluster views.tcl]
     set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    # Resizing keeps to LVT: the top's SLVT library is read for the clock trunk's cells alone
+    set ::resize_flavors {L}
     set signal_layers M2-M7
     set clock_layers M6-M7
     set layer_adjustments {M2-M5 0.15 M6-M7 0.0}
@@ -53,6 +55,7 @@ switch -- $eco_level {
     }
     proc eco_set_dont_use {} {
       set_dont_use $::env(CLUSTER_DONT_USE)
+      set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
     }
     proc eco_report_slack {title file} {
       report_slack $title $file

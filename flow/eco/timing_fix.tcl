@@ -27,7 +27,8 @@ proc worst_setup {} {
   return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
 }
 
-# Masters of the same function: the name without its drive strength and flavour, no weak (xp) cells
+# Masters of the same function: the name without its drive strength and flavour, no weak (xp) cells, and at a
+# level that sets ::resize_flavors only those flavours (the cluster's: LVT, since its SLVT serves the clock trunk)
 proc same_function {master} {
   if {![regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_[A-Z]+$} $master -> function]} {
     return {}
@@ -35,6 +36,12 @@ proc same_function {master} {
   set masters {}
   foreach cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_*] {
     set name [get_name $cell]
+    if {[info exists ::resize_flavors] && ![regexp {_ASAP7_75t_([A-Z]+)$} $name -> flavor]} {
+      continue
+    }
+    if {[info exists ::resize_flavors] && $flavor ni $::resize_flavors} {
+      continue
+    }
     if {[regexp "^${function}x\[0-9\]+f?_ASAP7_75t_\[A-Z\]+\$" $name] && $name ni $masters} {
       lappend masters $name
     }

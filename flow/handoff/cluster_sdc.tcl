@@ -5,6 +5,8 @@ source $platform_dir/liberty_suppressions.tcl
 foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*]] {
   read_liberty $lib
 }
+# The clock trunk's cells are SLVT
+read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
 read_liberty $::env(ENGINE_VIEWS)/rxe_engine_SS.lib
 read_db $::env(CLUSTER_DB)
 

@@ -10,6 +10,8 @@ source $platform_dir/liberty_suppressions.tcl
 foreach lib [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_LVT_${corner}_nldm_2*.lib*]] {
   read_liberty $lib
 }
+# The clock trunk's cells are SLVT
+read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_${corner}_nldm_220122.lib.gz
 read_liberty $::env(ENGINE_VIEWS)/rxe_engine_$corner.lib
 read_db $::env(CLUSTER_DB)
 read_spef $::env(CLUSTER_SPEF)
