@@ -953,9 +953,11 @@ around it.
 Inside the engine the tree is built to one range for registers and SRAM clock pins alike, about 270 to 340 ps after
 the engine's clock pin at the slow corner (70 ps, inside the engine's 80 ps). The trunk brings ``clk`` to all eight
 engine clock pins within a few picoseconds of each other, at a time P after the cluster pin. The engines' sinks then
-lie between P + 270 and P + 340 ps, so P may be at most 255 ps for the window to close by 595 ps. The inverter trunk
-reads about 260 ps at global route, and its estimate now agrees with extraction within a few picoseconds, so the
-engines' sinks lie between about 530 and 600 ps and the window is about 500 to 600 ps, a few picoseconds late.
+lie between P + 270 and P + 340 ps, so P may be at most 255 ps for the window to close by 595 ps. With LVT cells the inverter
+trunk read 285.6 to 287.6 ps at global route and, once extracted, 305 to 334 ps, since the detailed router moved some
+of its inner branches to M4 until its long M6 guides were widened; the engines' sinks then lay between about 534 and
+640 ps, over the window's end. With the trunk's twelve cells on SLVT, the same routed trunk read 497.3 to 586.1 ps
+over every register clock pin in a what-if, and the flow builds it so (see `Threshold voltages`_).
 
 The top's registers are balanced to the middle of the engines' registers, P plus the engine's mean register latency
 that its views give, at the slow corner. Each column's free registers and each clock gate form a group, and a group
@@ -973,7 +975,10 @@ Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
 Synthesis maps to LVT, RVT and SLVT, with LVT first so that flops and clock buffers are LVT. SLVT is limited to 25% of
-the cells, counted on the final netlist of each level and of the whole cluster. LVT is not restricted.
+the cells, counted on the final netlist of each level and of the whole cluster. LVT is not restricted. At the top,
+synthesis and repair use LVT alone, and the clock trunk's twelve cells (the root buffer, the inverters of the trunk and
+the four engine taps) are SLVT, which switches faster on the same footprint and moves the engines' clock entry earlier
+(see `Clock window`_).
 
 ECO reserve
 -----------
