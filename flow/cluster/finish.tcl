@@ -11,7 +11,8 @@ file delete $slack_report $clock_report
 
 # Fill
 # Plain filler cells only. They carry no signal metal, so the routed wires keep their spacing.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The SLVT fillers serve the gaps beside the clock trunk's SLVT cells, whose implant differs
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 check_power_grid -net VDD

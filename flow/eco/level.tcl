@@ -33,7 +33,7 @@ switch -- $eco_level {
     # The cluster's own session setup, with the engine views and SDC files named in the environment as the cluster
     # flow names them (ENGINE_LIB_SLOW, ENGINE_LIB_FAST, CLUSTER_SDC, CLUSTER_DONT_USE, CLUSTER_BUILD)
     source [file join [file dirname [info script]] .. cluster views.tcl]
-    set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     # Resizing keeps to LVT: the top's SLVT library is read for the clock trunk's cells alone
     set ::resize_flavors {L}
     set signal_layers M2-M7
