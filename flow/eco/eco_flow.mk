@@ -240,10 +240,12 @@ $(ECO2_OUT)/structure.v: $(ECO2_OUT)/rxe_cluster_synth.v $(ECO_FLOW)/synth_struc
 # of the changed input of an old AND driver, which then keeps driving the routed net. The select (no urgent request)
 # is built from the slice and urgent registers' outputs alone and mapped apart for its fanout, and the copies are
 # mapped for the small load of one multiplexer input. The urgent flags' data logic stands by the occupancy copies,
-# far from the flags, so it is mapped apart for 10 fF.
+# far from the flags, so it is mapped apart for 10 fF. The SLVT buffer library gives the views of the clock trunk's
+# cells, and the mapper leaves SLVT out.
 ECO2_LIBERTY = $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz \
   OA_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib SIMPLE_LVT_SS_nldm_211120.lib.gz,\
-  $(ECO_LIB_DIR)/asap7sc7p5t_$(group)) $(ECO2_ENGINE_VIEWS)/rxe_engine_SS.lib
+  $(ECO_LIB_DIR)/asap7sc7p5t_$(group)) $(ECO_LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+  $(ECO2_ENGINE_VIEWS)/rxe_engine_SS.lib
 ECO2_TRANSPLANT = --top rxe_cluster --liberty $(ECO2_LIBERTY) --prefix eco2_ --hold scan_en=0 --ignore-ports 'scan_out*'
 
 $(ECO2_OUT)/patch.txt: $(ECO2_OUT)/structure.v $(ECO_FLOW)/transplant.py $(ECO2_OUT)/inputs/base
@@ -252,7 +254,7 @@ $(ECO2_OUT)/patch.txt: $(ECO2_OUT)/structure.v $(ECO_FLOW)/transplant.py $(ECO2_
 	  --register-load 10 \
 	  --routed $(ECO_CLUSTER_BASE)/final.v \
 	  --placement $(ECO_CLUSTER_BASE)/final.def --synth $< \
-	  --dont-use $(foreach pattern,$(CLUSTER_DONT_USE),'$(pattern)') --abc-script $(FLOW_HOME)/scripts/abc_speed.script \
+	  --dont-use $(foreach pattern,$(CLUSTER_DONT_USE) *_ASAP7_75t_SL,'$(pattern)') --abc-script $(FLOW_HOME)/scripts/abc_speed.script \
 	  --patch $@ --report $(@D)/transplant.txt
 
 # Route round with the patch, then a round of timing repair, in the cluster's own sessions
