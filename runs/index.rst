@@ -273,6 +273,17 @@ SRAMs' typical-only view with a 10% derate, so its slacks are estimates.
      - engine entries 285.6 to 287.6 ps estimated, 305.4 to 333.8 ps extracted; trunk alone spread 15.1 ps, 5.6 ps
        widened
      - `Cluster clock trunk: global route against extraction <cluster_trunk_trace.rst>`_
+   * - the clock trunk's twelve cells on SLVT, guides widened, scratch build from the floorplan at 8 threads
+     - cluster
+     - final database, GDS, own checks, sign-off (not recorded)
+     - +29.4 (rounds, func); -19.3 (flat, scan_in[12] into engine 3)
+     - 0 (rounds)
+     - +2.5 (rounds); +2.1 (flat)
+     - 0
+     - 0 router markers; sign-off 28 pass, levels and record failed for want of an engine run in the scratch build,
+       then levels and power pass and the drop run reads 3.95% (tool) with it
+     - window 504.3 to 586.0 ps (skew 81.7 ps), both met; arbiter reserve +52.0 ps; 12 SLVT cells at the top
+     - `Cluster clock trunk on SLVT <cluster_trunk_slvt.rst>`_
 
 Other records: `Engine size against the tail state count <engine_tail_states.rst>`_,
 `Testbench, mutants and coverage <bench.rst>`_, `Sign-off on the placed databases <cluster_signoff_placed.rst>`_ and
