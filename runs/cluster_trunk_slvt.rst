@@ -99,7 +99,13 @@ Change orders on this top
 
 ``make eco1-cluster-gds`` merged the revised engine into this top's stream with the SLVT GDS. ``make eco2-cluster``
 stopped first in the transplant, which had no Liberty view of the trunk's SLVT cells; commit 696b0ee gives it the
-SLVT buffer library and leaves SLVT out of its mapping, and the stage then ran on.
+SLVT buffer library and leaves SLVT out of its mapping, and the stage then ran to its GDS and checks (17:39 to 18:59
+UTC at the ECO rounds' 4 threads): 111 cells added, 81 resized and 49 moved (192 counted against the 400 by
+``checks/eco_cells.py``), 208 changed nets routed with 0 markers after two passes, and the sign-off's equivalence and
+frozen items pass (``--only equiv,frozen``). Timing on the rounds' own extraction: the grant paths read -115.3 ps at
+SS (this base: +52.0 ps), against -222.2 ps in the release run of 4df5145, and the round's electrical report lists
+pins over the 320 ps transition limit at SS (worst 455.7 ps, ``_15603_/C``), as on that run. The revision's full
+sign-off was not run on this build.
 
 Outcome
 -------
