@@ -68,10 +68,10 @@ cluster's ``clk`` pin with theirs. All port budgets count from the mean register
      - Measured
    * - ``clk`` pin to the latest register or SRAM clock pin
      - 595 ps
-     - 640.3 ps (engine 2's configuration registers, flat timing with the 5% derate)
+     - 620.3 ps (engine 1's configuration registers, flat timing with the 5% derate)
    * - ``clk`` pin to each engine's clock pin
      - 245 ps
-     - 305.4 to 333.8 ps (at the engines' clock pins, extracted, the engines as their timing views)
+     - 254.3 to 264.1 ps (the final stage's clock report, extracted, the engines as their timing views)
    * - Engine clock pin to any register or SRAM clock pin
      - 350 ps
      - 318.5 ps
@@ -80,20 +80,21 @@ cluster's ``clk`` pin with theirs. All port budgets count from the mean register
      - 75.6 ps with the SRAM pins
    * - Skew across the cluster
      - 100 ps
-     - 106.4 ps (533.9 to 640.3 ps)
+     - 88.6 ps (531.7 to 620.3 ps)
    * - Mean arrival at the top's registers
      - none
-     - 532.0 ps (the sign-off run's mean over the top's registers)
+     - 524.8 ps (the sign-off run's mean over the top's registers)
    * - ``pclk`` pin to any register
      - none
      - about 100 ps (global route)
 
-The measured figures come from one ``make signoff`` on a clean checkout of commit 4df5145 (the README's release
-run), read on the extracted final databases by the sign-off command and the project's own checks, and the engines'
-clock pins by ``make cluster-trunk-trace``. Every figure that includes an SRAM rests on its typical-only view, so all
-of them are estimates. The cluster's insertion and skew are over their targets by 45.3 ps and 6.4 ps, because the
-trunk reaches the engines later than planned and engines 1, 2, 5 and 6 later than the others: the detailed router
-took three pieces of the trunk off M6 (record "Cluster clock trunk: global route against extraction").
+The measured figures come from one ``make signoff`` on a clean checkout of commit b6d67fd (release 1.0), read on
+the extracted final databases by the sign-off command and the project's own checks, and the engines' clock pins by
+the final stage's clock report. Every figure that includes an SRAM rests on its typical-only view, so all of them are
+estimates. The skew is met; the insertion is over its target by 25.3 ps, because the trunk's LVT cells bring
+``clk`` to the engines' clock pins later than the plan's 245 ps. Main's flow after the release puts the trunk's twelve
+cells on SLVT, which in a scratch build read 504.3 to 586.0 ps with 81.7 ps of skew (record "Cluster clock trunk on
+SLVT"); until a release run has it, the figures above stand.
 
 Resets
 ------
@@ -194,7 +195,7 @@ the bump pads, so the drop in the package and in the bumps themselves is not par
 
 Each SRAM is counted at 2.5 mW. An engine drew 31.6 mW on the testbench's workload, 28.7 mW of it in the SRAMs
 (estimate, from the SRAMs' typical view). The cluster drew 256.2 mW on the same workload (sign-off's power check in the release
-run of commit 4df5145), an estimate on the same view. The drop figures hold only for
+run of commit b6d67fd), an estimate on the same view. The drop figures hold only for
 the bump pattern above. If the chip places the cluster so that its bumps fall elsewhere (another pitch or offset, or a
 mirrored cluster), the generator's offsets must be set to match and the top's drop run repeated.
 
@@ -363,10 +364,11 @@ Open points
 - The top's drop run feeds each engine's current in at its centre line and reads 3.95% (VDD) and 3.61% (VSS). With the
   current spread over the engines' straps, the project's own solve reads 0.97% and 1.71% at the worst feed point, so
   the top's share of 2% holds only by that check.
-- The engines' clock pins see ``clk`` 305.4 to 333.8 ps after the pin, over the 245 ps that the plan gave them, and
-  the window misses its 595 ps end (640.3 ps) and its 100 ps width (106.4 ps). A rebuilt trunk (its M6 guides widened,
-  its twelve cells on SLVT) read 497.3 to 586.1 ps in a what-if; until a signed-off build has it, the figures above
-  stand.
+- The engines' clock pins see ``clk`` 254.3 to 264.1 ps after the pin, over the 245 ps that the plan gave them, and
+  the window misses its 595 ps end (620.3 ps); its 100 ps width is met (88.6 ps). The SLVT trunk of main's flow read
+  504.3 to 586.0 ps in a scratch build, with one scan-input path into engine 3 then 19.3 ps short at the slow corner
+  in func; until a release run has it, the figures above stand.
 - The bump pattern is our assumption of the chip's array, not the chip's own bump map.
-- Change order 2's top misses setup by 222.2 ps at the slow corner on the arbiter's grant paths and has 17 pins over
-  the transition limit, so its hand-off views (``make handoff-eco2``) come from a database that misses timing.
+- Change order 2's top misses setup by 205.6 ps at the slow corner on the arbiter's grant paths, has 9 pins over the
+  transition limit and, in release 1.0, three M2 shorts, so its hand-off views (``make handoff-eco2``) come from a
+  database that is not clean.

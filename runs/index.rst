@@ -273,6 +273,18 @@ SRAMs' typical-only view with a 10% derate, so its slacks are estimates.
      - engine entries 285.6 to 287.6 ps estimated, 305.4 to 333.8 ps extracted; trunk alone spread 15.1 ps, 5.6 ps
        widened
      - `Cluster clock trunk: global route against extraction <cluster_trunk_trace.rst>`_
+   * - release run (release 1.0): one make signoff on a clean checkout of commit b6d67fd, empty build folder,
+       SIGNOFF_RECORD=1, trunk guides widened
+     - every level, base and both revisions
+     - GDS, hand-off views, sign-off at every level, own checks
+     - engine +16.7; cluster +29.6 (func), flat +11.3; ECO 2 top -205.6 (grant paths)
+     - 0 (base)
+     - engine +2.1; cluster +5.1; flat +2.1
+     - 0
+     - base: 0 router markers, DRC and LVS clean; engines SIGNOFF PASS, cluster OPEN (ir, tool), ECO 1 top OPEN
+       (frozen, ir, tools), ECO 2 top FAIL (three M2 shorts in routing and LVS; slack, electrical, ir open)
+     - window 531.7 to 620.3 ps (skew 88.6 ps met, insertion over 595 ps), arbiter reserve +76.2 ps
+     - `Closure record <closure.rst>`_
    * - the clock trunk's twelve cells on SLVT, guides widened, scratch build from the floorplan at 8 threads
      - cluster
      - final database, GDS, own checks, sign-off (not recorded)
