@@ -99,6 +99,10 @@ any level is not SIGNOFF PASS):
    eco2_four-state-reset-engine: passed
    eco2_four-state-reset-cluster: passed
 
+.. image:: images/cluster_release.png
+
+The cluster's final layout in this run (``flow/cluster/picture.py`` on its final DEF; engines as their abstracts).
+
 The base's own checks (``own-checks``) fail on the insertion and the arbiter reserve; their clock-path slew item is
 not applicable, as the revisions' lines say.
 
