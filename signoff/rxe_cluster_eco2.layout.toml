@@ -6,10 +6,12 @@
 [vars]
 eco_build = "build/eco_flow/eco2"
 eco_base = "build/rxe_cluster"
+# The stage's routing check reads its last round's database with -D eco_odb=final
+eco_odb = "rxe_cluster"
 
 [files]
 synth = "$eco_build/rxe_cluster_synth.v"
-odb = "$eco_build/rxe_cluster.odb"
+odb = "$eco_build/$eco_odb.odb"
 gds = "$eco_build/rxe_cluster.gds"
 
 # Pins, outline and clock tree stay as the base has them. The eight urgent flags are new sinks on existing leaves

@@ -289,9 +289,11 @@ ECO2_SIZE_LIMIT ?= 150
 ECO2_SIZE_MINUTES ?= 25
 ECO2_REPEATER_PS ?= 60
 
-# Nets that a marker of the functional round names are routed again in this round.
+# Nets that a marker of the functional round names are routed again in this round. The sign-off's routing check then
+# reads the round's database, and the mend round routes again the nets of any marker that it finds: the release run of
+# commit b6d67fd left three M2 shorts (net5563 and net5564 with net6274) that the round's own router had not flagged.
 $(ECO2_OUT)/final.odb: $(ECO2_OUT)/patched/final.odb $(ECO_ROUND_SCRIPTS) $(ECO_FLOW)/timing_fix.tcl \
-    $(ECO_FLOW)/eco2_timing.tcl
+    $(ECO_FLOW)/eco2_timing.tcl $(ECO_MEND)
 	@mkdir -p $(@D)/logs
 	grep -o 'net:[^ ]*' $(<D)/reports/route_drc.rpt | sed 's/^net://' | grep -v -x -e VDD -e VSS | sort -u \
 	  > $(@D)/marker_nets.txt
@@ -299,6 +301,8 @@ $(ECO2_OUT)/final.odb: $(ECO2_OUT)/patched/final.odb $(ECO_ROUND_SCRIPTS) $(ECO_
 	  ECO_PATCH_CELLS='*' ECO_SIZE_LIMIT=$(ECO2_SIZE_LIMIT) ECO_SIZE_MINUTES=$(ECO2_SIZE_MINUTES) \
 	  ECO_REPEATER_PS=$(ECO2_REPEATER_PS) ECO_REROUTE=$(@D)/marker_nets.txt ECO_OUTPUT=$(@D) \
 	  $(ECO_OPENROAD) $(ECO2_ROUND_FLOW)/route_round.tcl > $(@D)/logs/round.log 2>&1
+	$(ECO2_ROUND_ENV) ECO_THREADS=$(ECO_THREADS) bash $(ECO_FLOW)/mend_round.sh signoff/rxe_cluster_eco2.toml $(@D) \
+	  -D eco_build=$(@D) -D eco_base=$(ECO_CLUSTER_BASE) -D eco_odb=final || { rm -f $@; exit 1; }
 
 # The revision's database under the name that its sign-off reads
 $(ECO2_OUT)/rxe_cluster.odb: $(ECO2_OUT)/final.odb
@@ -307,7 +311,7 @@ $(ECO2_OUT)/rxe_cluster.odb: $(ECO2_OUT)/final.odb
 # Markers, held wires and the routed netlist against the revision's synthesis
 # The timing round routes again every net that a marker of the functional round names, so its markers are the
 # revision's.
-ECO2_ROUNDS = $(ECO2_OUT)/patched/reports $(ECO2_OUT)/reports
+ECO2_ROUNDS = $(ECO2_OUT)/patched/reports $(ECO2_OUT)/reports $(ECO2_OUT)/mend/reports
 
 $(ECO2_OUT)/reports/round_check.txt: $(ECO2_OUT)/final.odb $(ECO2_OUT)/rxe_cluster_synth.v $(ECO_FLOW)/compare_wires.py \
     $(ECO_FLOW)/transplant.py
