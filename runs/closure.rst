@@ -108,7 +108,11 @@ not applicable, as the revisions' lines say.
 
 Since the release, main's cluster flow puts the clock trunk's twelve cells on SLVT (record "Cluster clock trunk on
 SLVT": window 504.3 to 586.0 ps in a scratch build, one flat setup endpoint at -19.3 ps), and change order 2's stage
-ends with a mend round. No release run has read either.
+ends with a mend round. No release run has read either. The mend round was run by hand on a copy of this run's
+change order 2 database (``flow/eco/mend_round.sh signoff/rxe_cluster_eco2.toml`` with the stage's environment and
+``-D eco_odb=final``): the routing check found the three shorts, one round routed ``net5563``, ``net5564`` and
+``net6274`` again in 1.3 minutes with 0 markers, and the check then passed, 9.3 minutes in all. With the copy's GDS streamed as the stage streams it, the sign-off's routing and LVS checks
+passed on it (``--only routing,lvs``); the rest of that revision's sign-off was not run on the copy.
 
 Change order 1 on the routed engine first left two shorts that the route round's own router had not flagged: a via of
 a rerouted net on a held net's M2 wire (``net1040`` and ``u_config/_00844_`` on ``u_tail_array/_01404_``). The

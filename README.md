@@ -7,81 +7,86 @@ The cluster takes 128-bit AXI4-Stream beats, scans 8 bytes per cycle (51.2 Gb/s)
 valid/ready stream. Software programs it over APB. The engine (`rxe_engine`) is hardened once and placed eight times
 in the top level (`rxe_cluster`).
 
-![Routed cluster](runs/images/cluster_final.png)
+![Routed cluster, release 1.0](runs/images/cluster_release.png)
 
 The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the review of the plan in
 `doc/design_review.rst` and what chip integration needs in `doc/integration.rst`.
 
 ## Status
 
-Figures below come from one `make signoff` (with `SIGNOFF_RECORD=1`) on a clean checkout of commit 4df5145 with an
-empty build folder, on 26 December 2026 from 10:06 to 14:59 UTC. It built every level of the base and both
-revisions to GDS and their hand-off views, then ran the sign-off command at every level and the project's own
-checks; `runs/signoff.csv` holds the figures that it recorded. It reproduced byte for byte the engine's sixth-pass
-final database and the cluster's final database of the record "Cluster closure: input ports into the engines". The
-SRAMs have a typical-only timing view, so every timing figure that touches them is an estimate.
-
-One make rule was missing: change order 1's sign-off at the top reads the revision's own copy of the top's database,
-which no target of `make signoff` built, so that run stopped on missing files (SIGNOFF FAIL, 6 checks passing). The
-rule's recipe, a copy of the top's final database, was then run by hand in the same build folder and that one
-sign-off run again with `--record`; its figures below come from that second run. Commit 15fd1f7 makes `make signoff`
-build the copy. Release 1.0 is therefore not claimed: it needs one `make signoff` that runs through without a hand
-step, and the levels below that read SIGNOFF OPEN stay open in any case.
+Release 1.0 is commit b6d67fd. Its figures below come from one `make signoff` (with `SIGNOFF_RECORD=1`) on a clean
+checkout of that commit with an empty build folder, on 26 December 2026 from 15:45 to 20:10 UTC, without any hand
+step. It built every level of the base and both revisions to GDS and their hand-off views, then ran the sign-off
+command at every level and the project's own checks; `runs/signoff.csv` holds the figures that it recorded. The SRAMs
+have a typical-only timing view, so every timing figure that touches them is an estimate. No level of the cluster
+reads SIGNOFF PASS: the open and failed items are listed below and in `signoff/pending`.
 - Engine (`rxe_engine`): SIGNOFF PASS with 28 checks; setup +16.7 ps at SS, hold +2.1 ps at FF, 0 router markers, DRC
   and LVS clean, 31.6 mW, drop 0.71%.
 - Cluster (`rxe_cluster`): SIGNOFF OPEN with 28 checks passing; the one open item is the drop run, a `tool:` row in
   `signoff/pending` (tried again with signoff 1.6d in this run): it ties each engine's whole current to the straps at
   the engine's centre line and reads 3.95% VDD and 3.61% VSS, while `make check-feed-drop` on the same run, with the
-  engines' current spread over their straps, reads 0.97% VDD and 1.71% VSS at the worst feed point and 1.21% and 1.62%
-  at the worst top node, within the top's 2% (with the engine's 0.71%, at most 2.42% of the 3% per rail). Setup +16.1
-  ps in func and +55.9 ps in capture and shift at SS, hold +5.2 ps at FF, 0 router markers, DRC, LVS, equivalence,
-  gate-level simulation and power (256.2 mW) pass.
+  engines' current spread over their straps, reads 0.97% VDD and 1.71% VSS at the worst feed point and 1.22% and 1.62%
+  at the worst top node, within the top's 2% (with the engine's 0.71%, at most 2.42% of the 3% per rail). Setup +29.6
+  ps in func and +64.4 ps in the test modes at SS, hold +5.1 ps at FF, 0 router markers, DRC, LVS, equivalence,
+  gate-level simulation and power (256.2 mW) pass. The clock trunk stays on M6 with its long guides widened.
 - Change order 1 at the engine (`make eco1-engine`, 175 cells added of 300): SIGNOFF PASS with 29 checks, setup +17.1
   ps, hold +2.5 ps. At the top (the base top with the revised engine in its stream and views, 0 cells changed):
-  SIGNOFF OPEN with 28 checks passing in the second run; open are the drop run and the frozen check, which cannot
-  judge the top's database against its own byte copy (both `tool:` rows, tried again in this run; the own count
-  `checks/eco_cells.py` reads 0 cells changed at the top). Setup +16.1 ps, hold +5.2 ps, 256.2 mW.
+  SIGNOFF OPEN with 28 checks passing; open are the drop run and the frozen check, which cannot judge the top's
+  database against its own byte copy (both `tool:` rows, tried again in this run; `checks/eco_cells.py` reads 0 cells
+  changed at the top). Setup +29.6 ps, hold +5.1 ps, 256.2 mW.
 - Change order 2 at the engine (the same layout as change order 1, judged with the revision's sources): SIGNOFF PASS
-  with 29 checks. At the top (`make eco2-cluster`: 121 cells added, 151 resized and 88 moved, 272 counted against the
-  400 by `checks/eco_cells.py`; equivalence and frozen items pass): SIGNOFF OPEN with 27 checks passing; setup -222.2
-  ps at SS on the grant paths (97 endpoints), 17 pins over the 320 ps transition limit at SS (worst 434.9 ps), and the
-  drop run's `tool:` row, all three in `signoff/pending`. Four different patch structures left the grant paths 108 to
-  269 ps short: the selection and the copied cones add more delay than the 35.2 ps that the base keeps of the
+  with 29 checks. At the top (`make eco2-cluster`: 121 cells added, 151 resized and 84 moved, 272 counted against the
+  400 by `checks/eco_cells.py`): SIGNOFF FAIL with 25 checks passing. Failed: routing and LVS, on three M2 shorts
+  between `net5563`, `net5564` and `net6274` that the stage's own router had not flagged (the stage had no mend
+  round; see below). Open: setup -205.6 ps at SS on the grant paths (80 endpoints), 9 pins over the 320 ps transition
+  limit at SS (worst 420.4 ps), and the drop run's `tool:` row. Four different patch structures left the grant paths
+  108 to 269 ps short: the selection and the copied cones add more delay than the 76.2 ps that the base keeps of the
   arbiter's 100 ps reserve.
-- Own checks, base: flat timing passes in every mode at SS and FF (setup +3.9 ps, hold +2.1 ps), SLVT share and
-  utilization pass, scan shift through 4 and 36 chains and the four-state reset at both levels pass; the clock-path
-  slew check is not applicable (the SDC sets no clock-path transition limit). Two fail: the cluster's clock window,
-  640.3 ps against 595 ps with 106.4 ps of skew (533.9 to 640.3 ps) against 100 ps, and the arbiter's ECO reserve,
-  +35.2 ps against 100 ps. Change order 1: flat timing, SLVT, utilization, scan shift and both four-state resets pass;
-  the window reads 640.3 ps and 106.2 ps. Change order 2: the same pass, flat setup fails with the grant paths (-222.2
-  ps) and the window reads 659.4 ps and 104.8 ps.
-- The clock window's cause is traced (record "Cluster clock trunk: global route against extraction"): the detailed
-  router put 55 um and 21.5 um of the trunk's inner branches and 8.6 um of a repeater net on M4, because each long M6
-  guide of the trunk is one gcell row shared by overlapping trunk nets. Commit 15fd1f7 widens those guides in the
-  global route stage and stops the final stage on a trunk net more than 10 um off M6 and M7. Tried on a copy of this
-  run's global route (routed, closed, own checks; not signed off): skew 88.6 ps (met), insertion 620.3 ps, flat timing
-  met, arbiter reserve +76.2 ps. A what-if with the trunk's twelve cells on their SLVT twins reads 497.3 to 586.1 ps
-  with flat timing met; that is the next step. No `make signoff` has yet built the cluster with these changes, so
-  main's cluster flow is ahead of the figures below.
-- CI (`.ci/run` on a clean clone, empty HOME) passed 12 of 12 on commit 4df5145 before this run and on commit 463cd1f
-  after it; later commits change only documents and run records (`runs/`).
+- Own checks, base: flat timing passes in every mode at SS and FF (setup +11.3 ps, hold +2.1 ps), the cluster's skew
+  passes (88.6 ps, 531.7 to 620.3 ps, limit 100), SLVT share and utilization pass, scan shift through 4 and 36 chains
+  and the four-state reset at both levels pass, the feed-point drop passes; the clock-path slew check is not
+  applicable (the SDC sets no clock-path transition limit), and the summary now says so. Two fail: the cluster's
+  insertion, 620.3 ps against 595 ps, and the arbiter's ECO reserve, +76.2 ps against 100 ps. Change order 1: flat
+  timing, skew, SLVT, utilization, scan shift and both four-state resets pass; insertion reads 620.3 ps. Change order
+  2: the same pass, flat setup fails with the grant paths (-205.6 ps) and insertion reads 633.3 ps (skew 83.6 ps).
+- CI (`.ci/run` on a clean clone, empty HOME) passed 12 of 12 on commit b6d67fd, and after the release on commits
+  b89852d and ac4dc91; the commits after ac4dc91 change only documents.
 
-| target | specification | measured | state |
+After the release, main's flow changes in two places, neither yet read by a release run:
+- The clock trunk's twelve cells are SLVT (commits 46176ab to 696b0ee; record "Cluster clock trunk on SLVT"). A
+  scratch build of the cluster from the floorplan with this flow, at the flow's 8 threads on the engine database and
+  views of release 1.0 (the same bytes in both release runs), read the window at 504.3 to 586.0 ps with 81.7 ps of
+  skew (both limits met), the arbiter reserve at +52.0 ps, scan shift and both resets passing. Its sign-off passed 28
+  checks and failed levels and record, since the scratch folder held no sign-off run of the engine and so counted no
+  engine power; with that run in place, levels and power (256.24 mW) pass and the drop run reads as on the release
+  (the `tool:` row). It opens
+  one flat setup endpoint, -19.3 ps at SS in func from `scan_in[12]` into engine 3, which the engines' timing views
+  hide from the top's flow (they read +29.4 ps there); it is listed in `signoff/pending`. Change order 2's stage ran
+  on that top to its GDS: 192 cells counted, 0 markers, equivalence and frozen pass, grant paths -115.3 ps on the
+  stage's own extraction.
+- Change order 2's stage ends with the mend round that the cluster's closure and change order 1 already have: the
+  sign-off's routing check reads the timing round's database and one more round routes the nets of its markers.
+  On a copy of release 1.0's database of that stage, the check found the three shorts, the round routed the three
+  nets again in 1.3 minutes, and the check then passed (9.3 minutes in all; `signoff/pending` lists the shorts until a
+  release run reads the stage). Sign-off's routing and LVS checks on the mended copy, with its GDS
+  streamed as the stage streams it, then passed (`--only routing,lvs`).
+
+| target | specification | measured (release run of b6d67fd) | state |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1,250 ps | engine +16.7 ps; cluster +16.1 ps (func), +55.9 ps in the test modes; flat +3.9 ps | met |
-| hold at FF, every mode | met | engine +2.1 ps; cluster +5.2 ps | met (estimate) |
-| insertion, cluster pin to flop / inside an engine | 595 ps / 350 ps | cluster 640.3 ps (flat, own check) / engine 318.5 ps | met at the engine, open at the cluster |
-| skew per engine / across the cluster | 80 ps / 100 ps | 75.6 ps with the SRAM pins / 106.4 ps (533.9 to 640.3 ps) | met at the engine, open at the cluster |
-| engine clock entry from the cluster pin | 245 ps | 305.4 to 333.8 ps extracted at the engines' clock pins (`make cluster-trunk-trace`) | open |
-| SLVT share | at most 25% | 2 cells in the engine, none at the top | met |
+| core clock, setup at SS with 5% OCV | 1,250 ps | engine +16.7 ps; cluster +29.6 ps (func), +64.4 ps in the test modes; flat +11.3 ps | met |
+| hold at FF, every mode | met | engine +2.1 ps; cluster +5.1 ps; flat +2.1 ps | met (estimate) |
+| insertion, cluster pin to flop / inside an engine | 595 ps / 350 ps | cluster 620.3 ps (flat, own check) / engine 318.5 ps; main's SLVT trunk 586.0 ps in a scratch build | met at the engine, open at the cluster |
+| skew per engine / across the cluster | 80 ps / 100 ps | 75.6 ps with the SRAM pins / 88.6 ps (531.7 to 620.3 ps) | met |
+| engine clock entry from the cluster pin | 245 ps | 254.3 to 264.1 ps at the engines' clock pins (final stage's clock report); main's SLVT trunk 275.7 to 281.0 ps extracted in a scratch build (`make cluster-trunk-trace`) | open |
+| SLVT share | at most 25% | 2 cells in the engine, none at the top (main's flow: the trunk's 12 cells) | met |
 | static IR drop per rail | 1% engine, 2% top | engine 0.71%; top 3.95% (VDD) and 3.61% (VSS) as the drop run models the engines, 0.97% and 1.71% at the feed points with their current spread (own check) | met at the engine, open at the top (tool) |
 | transition | 320 ps | both levels met | met |
-| DRC, LVS, routing | clean | both levels clean, 0 router markers | met |
+| DRC, LVS, routing | clean | both levels of the base clean, 0 router markers (change order 2's top: three shorts) | met at the base |
 | throughput | 7.84 bytes/cycle | 7.99 | met in RTL simulation |
 | scan shift, four-state reset | every chain, no unknown control output | engine 4 chains, cluster 36 chains, both resets pass at both levels | met |
 | mutants, both levels | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | met |
 | coverage, lines and branches | 90% | 99.5% and 99.5% (engine), 99.7% and 99.4% (cluster) | met |
-| ECO reserve | 100 ps, 10% free sites, leaf room | engine counters +201.1 ps, 64.5% free, room; cluster arbiter +35.2 ps, 70.9% free, room | met at the engine, open at the cluster |
+| ECO reserve | 100 ps, 10% free sites, leaf room | engine counters +201.1 ps, 64.5% free, room; cluster arbiter +76.2 ps, 70.9% free, room | met at the engine, open at the cluster |
 
 Both levels end their final stage with closure rounds: new and resized cells for what routing left, placed with every
 other cell locked and routed alone while every other net keeps its wires (`flow/eco/route_round.tcl`), and the
