@@ -4,7 +4,7 @@ Closure record
 This record gives, for the base and each revision, the verdict of each level, the commit that built it, what each
 change cost, and what failed or went unchecked. The verdicts are those of one ``make signoff`` with
 ``SIGNOFF_RECORD=1`` on a clean checkout of commit b6d67fd (release 1.0) with an empty build folder (26 December 2026,
-15:45 to 20:10 UTC, no hand step), which built every level of the base and both revisions to GDS and ran the sign-off
+15:45 to 20:10 UTC, with no step outside make), which built every level of the base and both revisions to GDS and ran the sign-off
 command at every level and the own checks (figures in ``runs/signoff.csv``). Timing that touches the SRAMs rests on
 their typical-only view, so it is an estimate.
 
@@ -108,7 +108,7 @@ not applicable, as the revisions' lines say.
 
 Since the release, main's cluster flow puts the clock trunk's twelve cells on SLVT (record "Cluster clock trunk on
 SLVT": window 504.3 to 586.0 ps in a scratch build, one flat setup endpoint at -19.3 ps), and change order 2's stage
-ends with a mend round. No release run has read either. The mend round was run by hand on a copy of this run's
+ends with a mend round. No release run has read either. The mend round was run outside make on a copy of this run's
 change order 2 database (``flow/eco/mend_round.sh signoff/rxe_cluster_eco2.toml`` with the stage's environment and
 ``-D eco_odb=final``): the routing check found the three shorts, one round routed ``net5563``, ``net5564`` and
 ``net6274`` again in 1.3 minutes with 0 markers, and the check then passed, 9.3 minutes in all. With the copy's GDS streamed as the stage streams it, the sign-off's routing and LVS checks

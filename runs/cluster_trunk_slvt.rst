@@ -76,7 +76,7 @@ The path runs from the west edge through seven buffers of the top (395.5 ps here
 counts from the mean register clock arrival, which the flat check finds in engine 1 at 551.8 ps, while the capturing
 register in engine 3 is one of its earliest, at 460.7 ps with the early derate.
 
-The flow cannot see it: its own session, with the engines as their timing views, reads +29.4 ps on the same path on
+The flow cannot see it: its own timing, with the engines as their timing views, reads +29.4 ps on the same path on
 this database, because the view's setup arc at the engine's scan input allows the data 53.3 ps after the engine's
 clock pin (uncertainty included), where the flat netlist allows 5.2 ps: flat, the engine's inside takes 176.4 ps from
 the pin to the scan input (the HB4xp67 alone 138.6 ps at the pin's 66.8 ps transition) against a capture clock 234.5

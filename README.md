@@ -15,8 +15,8 @@ The specification is in `doc/spec.rst`, the ports and registers in `doc/interfac
 ## Status
 
 Release 1.0 is commit b6d67fd. Its figures below come from one `make signoff` (with `SIGNOFF_RECORD=1`) on a clean
-checkout of that commit with an empty build folder, on 26 December 2026 from 15:45 to 20:10 UTC, without any hand
-step. It built every level of the base and both revisions to GDS and their hand-off views, then ran the sign-off
+checkout of that commit with an empty build folder, on 26 December 2026 from 15:45 to 20:10 UTC, with no step
+outside make. It built every level of the base and both revisions to GDS and their hand-off views, then ran the sign-off
 command at every level and the project's own checks; `runs/signoff.csv` holds the figures that it recorded. The SRAMs
 have a typical-only timing view, so every timing figure that touches them is an estimate. No level of the cluster
 reads SIGNOFF PASS: the open and failed items are listed below and in `signoff/pending`.
