@@ -50,7 +50,13 @@ set_timing_derate -late -net_delay 1.05
 
 # Port budgets against the mean register clock arrival
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk]
+# Where the engines are timing views, the flow's flat_mean_reference stands in for at_mean_arrival, which would see
+# the top's registers alone; read flat, the constraints take at_mean_arrival.
+if {[info commands ::flat_mean_reference] ne ""} {
+    set core_outside [::flat_mean_reference clk]
+} else {
+    set core_outside [at_mean_arrival clk]
+}
 set apb_outside [at_mean_arrival pclk]
 
 # Ingress, west edge

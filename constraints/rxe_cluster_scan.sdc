@@ -1,7 +1,13 @@
 # rxe_cluster scan ports, in ps, read after rxe_cluster.sdc in every mode
 
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk]
+# Where the engines are timing views, the flow's flat_mean_reference stands in for at_mean_arrival, which would see
+# the top's registers alone; read flat, the constraints take at_mean_arrival.
+if {[info commands ::flat_mean_reference] ne ""} {
+    set core_outside [::flat_mean_reference clk]
+} else {
+    set core_outside [at_mean_arrival clk]
+}
 set apb_outside [at_mean_arrival pclk]
 set core_budget [expr {0.40 * [get_property [get_clocks clk] period]}]
 set apb_budget [expr {0.40 * [get_property [get_clocks pclk] period]}]

@@ -44,7 +44,7 @@ cluster_openroad = mkdir -p $(CLUSTER_BUILD)/logs && $(CLUSTER_ENV) openroad -ex
 
 # Each stage re-runs only when the content of its inputs changed. A stage's hash covers its own
 # inputs and the hash of the stage before it, and is rewritten only when it differs.
-CLUSTER_COMMON := $(CLUSTER_FLOW)/views.tcl $(CLUSTER_SDC) $(ENGINE_LEF) $(ENGINE_LIB_SLOW) $(ENGINE_LIB_FAST)
+CLUSTER_COMMON := $(CLUSTER_FLOW)/views.tcl $(CLUSTER_FLOW)/flat_mean.tcl $(CLUSTER_SDC) $(ENGINE_LEF) $(ENGINE_LIB_SLOW) $(ENGINE_LIB_FAST)
 cluster_inputs_synth := $(CLUSTER_RTL) $(CLUSTER_FLOW)/config.mk $(CLUSTER_SDC) $(ENGINE_LEF) $(ENGINE_LIB_SLOW)
 cluster_inputs_floorplan := $(CLUSTER_BUILD)/hash/synth $(CLUSTER_COMMON) $(CLUSTER_FLOW)/floorplan.tcl
 cluster_inputs_engines := $(CLUSTER_BUILD)/hash/floorplan $(CLUSTER_COMMON) $(CLUSTER_FLOW)/engines.tcl

@@ -107,28 +107,8 @@ proc engines {} {
     return [lmap index {0 1 2 3 4 5 6 7} { dict get $found $index }]
 }
 
-# Mean register clock latency inside the engine, from its clock pin, in ps for each of SS, TT and FF. The views give
-# it in one file or in one file a corner, each line a corner and a figure.
-proc engine_latency {} {
-    set latency [dict create]
-    foreach file $::env(ENGINE_LATENCY) {
-        set channel [open $file]
-        foreach line [split [read $channel] \n] {
-            if {[regexp {^\s*(SS|TT|FF)\s+([0-9.]+)\s*$} $line -> corner value]} {
-                dict set latency $corner $value
-            } elseif {[string trim $line] ne ""} {
-                error "line '$line' of $file is no corner and latency"
-            }
-        }
-        close $channel
-    }
-    foreach corner {SS FF} {
-        if {![dict exists $latency $corner]} {
-            error "no $corner engine latency in '$::env(ENGINE_LATENCY)'"
-        }
-    }
-    return $latency
-}
+# The engine views' register latency and the port budgets' reference (engine_latency, flat_mean_reference)
+source [file join [file dirname [info script]] flat_mean.tcl]
 
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]

@@ -114,7 +114,7 @@ $(ECO1_OUT)/final.gds: $(ECO1_OUT)/final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/logs/gds.log 2>&1
 
 # Views of the revised engine for the cluster, each corner in a session of its own
-$(ECO1_OUT)/views/rxe_engine.lef: $(ECO1_OUT)/final.odb flow/engine/views.tcl
+$(ECO1_OUT)/views/rxe_engine.lef: $(ECO1_OUT)/final.odb flow/engine/views.tcl flow/scripts/view_tables.tcl
 	$(foreach corner,FF TT SS,ENGINE_BUILD=$(ECO1_OUT) ENGINE_VIEW_STAGE=final ENGINE_CORNER=$(corner) \
 	  $(ECO_OPENROAD) flow/engine/views.tcl > $(ECO1_OUT)/logs/views_$(corner).log 2>&1 &&) true
 	cat $(@D)/rxe_engine_latency_*.txt > $(@D)/rxe_engine_latency.txt
@@ -268,8 +268,8 @@ ECO2_ROUTE_ITERATIONS ?= 20
 ECO2_ROUND_FLOW ?= $(ECO_FLOW)
 ECO2_ROUND_ENV = ECO_LEVEL=cluster CLUSTER_BUILD=$(ECO2_OUT) CLUSTER_SDC='$(CLUSTER_SDC)' \
   CLUSTER_DONT_USE='$(CLUSTER_DONT_USE)' ENGINE_LIB_SLOW=$(ECO2_ENGINE_VIEWS)/rxe_engine_SS.lib \
-  ENGINE_LIB_FAST=$(ECO2_ENGINE_VIEWS)/rxe_engine_FF.lib ECO_THREADS=$(ECO_THREADS) \
-  ECO_CLEAR_MARGIN=$(ECO2_CLEAR_MARGIN) ECO_GUIDE_REACH=$(ECO2_GUIDE_REACH) \
+  ENGINE_LIB_FAST=$(ECO2_ENGINE_VIEWS)/rxe_engine_FF.lib ENGINE_LATENCY=$(ECO2_ENGINE_VIEWS)/rxe_engine_latency.txt \
+  ECO_THREADS=$(ECO_THREADS) ECO_CLEAR_MARGIN=$(ECO2_CLEAR_MARGIN) ECO_GUIDE_REACH=$(ECO2_GUIDE_REACH) \
   ECO_ROUTE_ITERATIONS=$(ECO2_ROUTE_ITERATIONS)
 
 $(ECO2_OUT)/patched/final.odb: $(ECO2_OUT)/patch.txt $(ECO2_OUT)/inputs/base $(ECO_ROUND_SCRIPTS) \
@@ -352,7 +352,8 @@ ECO2_BASE_ENGINE_VIEWS ?= $(ECO_BASE)/views
 $(ECO2_OUT)/reports/arbiter_slack.txt: $(ECO2_OUT)/final.odb $(ECO_FLOW)/arbiter_slack.tcl $(ECO_FLOW)/level.tcl
 	rm -f $@.new
 	$(ECO2_ROUND_ENV) ENGINE_LIB_SLOW=$(ECO2_BASE_ENGINE_VIEWS)/rxe_engine_SS.lib \
-	  ENGINE_LIB_FAST=$(ECO2_BASE_ENGINE_VIEWS)/rxe_engine_FF.lib ECO_SLACK_LABEL=base \
+	  ENGINE_LIB_FAST=$(ECO2_BASE_ENGINE_VIEWS)/rxe_engine_FF.lib \
+	  ENGINE_LATENCY=$(ECO2_BASE_ENGINE_VIEWS)/rxe_engine_latency.txt ECO_SLACK_LABEL=base \
 	  ECO_SLACK_ODB=$(ECO_CLUSTER_BASE)/final.odb ECO_SLACK_SPEF=$(ECO_CLUSTER_BASE)/final.spef ECO_SLACK_REPORT=$@.new \
 	  $(ECO_OPENROAD) $(ECO_FLOW)/arbiter_slack.tcl > $(ECO2_OUT)/logs/arbiter_slack.log 2>&1
 	$(ECO2_ROUND_ENV) ECO_SLACK_LABEL=eco2 ECO_SLACK_ODB=$(ECO2_OUT)/final.odb ECO_SLACK_SPEF=$(ECO2_OUT)/final.spef \

@@ -147,14 +147,14 @@ engine_views = $(foreach corner,FF TT SS,ENGINE_VIEW_STAGE=$(1) ENGINE_CORNER=$(
   $(ENGINE_FLOW)/views.tcl > $(ENGINE_LOGS)/views_$(1)_$(corner).log 2>&1 &&) true
 
 $(ENGINE_STAMPS)/views_placed: $(ENGINE_BUILD)/placed.odb engine-force
-	$(call engine_stamp,$< $(ENGINE_FLOW)/views.tcl $(ENGINE_FLOW)/libraries.tcl $(ENGINE_SDC),)
+	$(call engine_stamp,$< $(ENGINE_FLOW)/views.tcl flow/scripts/view_tables.tcl $(ENGINE_FLOW)/libraries.tcl $(ENGINE_SDC),)
 
 $(ENGINE_BUILD)/views_placed/rxe_engine.lef: $(ENGINE_STAMPS)/views_placed
 	$(call engine_views,placed)
 	cat $(ENGINE_BUILD)/views_placed/rxe_engine_latency_*.txt > $(ENGINE_BUILD)/views_placed/rxe_engine_latency.txt
 
 $(ENGINE_STAMPS)/views: $(ENGINE_BUILD)/final.odb engine-force
-	$(call engine_stamp,$< $(ENGINE_FLOW)/views.tcl $(ENGINE_FLOW)/libraries.tcl $(ENGINE_SDC),)
+	$(call engine_stamp,$< $(ENGINE_FLOW)/views.tcl flow/scripts/view_tables.tcl $(ENGINE_FLOW)/libraries.tcl $(ENGINE_SDC),)
 
 $(ENGINE_BUILD)/views/rxe_engine.lef: $(ENGINE_STAMPS)/views
 	$(call engine_views,final)

@@ -32,10 +32,14 @@ if {$stage eq "final"} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name rxe_engine_$corner -cell_name rxe_engine $views/rxe_engine_$corner.lib
+# Setup and hold at the data inputs as tables over the input's transition (flow/scripts/view_tables.tcl)
+source [file join $flow_dir .. scripts view_tables.tcl]
+write_view_with_tables rxe_engine_$corner rxe_engine $views/rxe_engine_$corner.lib
 
 # Register clock latency
-# The top balances its own registers to the engines' registers, so it needs the mean arrival at their clock pins.
+# The top balances its own registers to the engines' registers, so it needs the mean late arrival at their clock
+# pins. The cluster's port budgets count from the mean of all its registers' arrivals, each midway between early and
+# late as mean_clock_arrival takes it, so the file also gives the registers' number and that mean.
 set flops [get_cells -hierarchical -filter "ref_name =~ SDFH* || ref_name =~ DFF*"]
 set latencies [lmap pin [get_pins -of_objects $flops -filter "direction == input && is_clock"] {
   get_property $pin arrival_max_rise
@@ -45,7 +49,8 @@ if {![llength $latencies]} {
 }
 set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 set latency_file [open $views/rxe_engine_latency_$corner.txt w]
-puts $latency_file [format "%s %.1f" $corner $mean]
+set middle [expr {$stage eq "final" ? [mean_clock_arrival clk] : 0.0}]
+puts $latency_file [format "%s %.1f %d %.1f" $corner $mean [llength $latencies] $middle]
 close $latency_file
 
 if {$corner eq "SS"} {

@@ -16,6 +16,12 @@ read_liberty $::env(ENGINE_VIEWS)/rxe_engine_$corner.lib
 read_db $::env(CLUSTER_DB)
 read_spef $::env(CLUSTER_SPEF)
 
+# The engines are timing views here, so the port budgets count from the flat netlist's mean (flow/cluster/flat_mean.tcl)
+set ::env(ENGINE_LATENCY) $::env(ENGINE_VIEWS)/rxe_engine_latency.txt
+set ::flat_mean_corner $corner
+source $flow_dir/../cluster/flat_mean.tcl
+source $flow_dir/../scripts/view_tables.tcl
+
 # The timing view is written with ideal port drivers, since write_timing_model would count the driver into every arc.
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
@@ -23,7 +29,7 @@ foreach sdc $::env(CLUSTER_SDC) {
   read_sdc $sdc
 }
 set_drive 0 [all_inputs]
-write_timing_model -library_name rxe_cluster_$corner -cell_name rxe_cluster $out/rxe_cluster_$corner.lib
+write_view_with_tables rxe_cluster_$corner rxe_cluster $out/rxe_cluster_$corner.lib
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/rxe_cluster.lef
