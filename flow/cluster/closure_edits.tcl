@@ -308,16 +308,17 @@ foreach mode {func capture shift} {
   }
   if {$mode eq "func"} {
     size_for_setup $mode 5.0 40
-    # Input ports into the engines. The engine's timing view is optimistic there: on the eighth pass the rounds'
-    # own timing read scan_in[12] into u_engine3 at +42.8 ps and the project's flat check at -0.3 ps. About 15 ps
-    # of that is the flat check's later port reference (the mean clock arrival over every register, the engines'
-    # own included: 590.1 against 575.1 ps), and the rest lies inside the engine, where the view leaves the pin
-    # about 39 ps more room than the flat netlist's hold buffer and register behind it. These paths are therefore
-    # held to 50 ps here. The path crosses the spine on single-load nets of 114 and 120 um, so its long nets get
-    # repeaters, and a weak buffer before one of them is sized up with it. Sizing the BUFx3 alone read +70 ps here,
-    # but its net came back from routing with 8% more capacitance and 28 ps more wire delay (-9.8 ps flat); a
-    # repeater behind the BUFx3 alone left 45 ps of wire delay on the first half (-6.3 ps flat).
-    repeat_long_nets "$mode engine inputs" 50.0 10 [all_inputs] \
+    # Input ports into the engines. These paths cross the spine on single-load nets of 100 um and more, so their
+    # long nets get repeaters, and a weak buffer before one of them is sized up with it. Sizing the BUFx3 alone read
+    # +70 ps on the eighth pass, but its net came back from routing with 8% more capacitance and 28 ps more wire
+    # delay (-9.8 ps flat); a repeater behind the BUFx3 alone left 45 ps of wire delay on the first half (-6.3 ps
+    # flat). Until the engine views' input checks became tables over the transition and the port budgets counted
+    # from the flat mean (flow/scripts/view_tables.tcl, flow/cluster/flat_mean.tcl), the rounds read these paths up to
+    # 48 ps better than flat timing and held them to 50 ps. With both, the rounds and flat timing agreed within 1 ps
+    # on the scratch build of that change, where the 50 ps rule put a repeater on scan_in[11] into u_engine2 at
+    # +47.0 ps: the slack read +101.9 ps before its new nets had wires and -14.5 ps flat once routed, since the
+    # BUFx12f that replaced the BUFx3 before it loads the BUFx3 upstream. They now take the common 5 ps.
+    repeat_long_nets "$mode engine inputs" 5.0 10 [all_inputs] \
       [get_pins -of_objects [get_cells -quiet u_engine*] -filter "direction == input"]
     read_sdc $::reserve_sdc
     set reserve_pins [get_pins -of_objects [get_cells -of_objects $::arbiter_reserve_pins] -filter "name == D"]

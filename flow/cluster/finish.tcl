@@ -44,7 +44,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 report_wire_length -net $trunk_nets -detailed_route -verbose -file $reports/6_final_trunk_wires.txt
 # The trunk was balanced on M6 and M7: pieces on the signal layers beyond pin access make its engines late
-check_trunk_routed_layers $reports/6_final_trunk_wires.txt $trunk_nets 10.0
+check_trunk_routed_layers $reports/6_final_trunk_layers.txt $trunk_nets 10.0
 report_clock_skew -setup -scenes slow -digits 1 >> $clock_report
 report_clock_skew -hold -scenes fast -digits 1 >> $clock_report
 report_slack "func, extracted" $slack_report

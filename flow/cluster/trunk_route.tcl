@@ -68,34 +68,104 @@ proc widen_trunk_guides {trunk_nets widen_um} {
     return $widened
 }
 
-# After detailed routing: each trunk net's wire off M6 and M7, from report_wire_length's detailed-route lines
-# ("drt: NET total #pins #vias M1 ... M9 Pad"), at most limit_um. Stops on a net over it, on an unread line and on a
-# report without the trunk's nets.
-proc check_trunk_routed_layers {report_file trunk_names limit_um} {
-    set channel [open $report_file]
-    set lines [split [read $channel] \n]
-    close $channel
-    set seen {}
-    foreach line $lines {
-        if {$line eq "" || [string match "tool net *" $line]} {
-            continue
+# After detailed routing: each trunk net's wire off M6 and M7 away from its own pins, at most limit_um. A segment on
+# M1 to M5 with both ends within reach_um of the net's pins is pin access: the feed inverters beside each tap put
+# three of the trunk net's pins within 4 um in one row, and the router joins them on M2 (5.6 um at tap 0 in a scratch
+# build of the views change, which a check on the whole off-layer length stopped at 10.6 um). A detour on the
+# signal layers between taps is counted. report_file gets a line a net: total, off M6 and M7, and away from the pins.
+# Stops on a net over the limit, on a trunk net without wires and on a path step that it can't read.
+proc trunk_off_layer_wire {net reach_um} {
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu $reach_um]
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
         }
-        if {![regexp {^drt: (\S+) (.*)$} $line -> name values] || [llength $values] != 13} {
-            error "trunk layers: unread line '$line' in $report_file"
-        }
-        lassign $values total pins vias m1 m2 m3 m4 m5 m6 m7
-        set off [expr {$m1 + $m2 + $m3 + $m4 + $m5}]
-        dict set seen $name $off
-        if {$off > $limit_um} {
-            error [format "trunk layers: %s runs %.1f um off M6 and M7 once routed (M4 %.1f um), limit %.1f um" \
-                $name $off $m4 $limit_um]
+        lappend pins [list $x $y]
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        error "trunk layers: trunk net [$net getName] has no wire"
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set total 0
+    set off 0
+    set far 0
+    set layer ""
+    set last ""
+    while {1} {
+        set op [$decoder next]
+        if {$op == $::odb::dbWireDecoder_END_DECODE} {
+            break
+        } elseif {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+            set layer [[$decoder getLayer] getName]
+            set last ""
+        } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$last ne ""} {
+                set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+                set total [expr {$total + $length}]
+                if {$layer ni {M6 M7}} {
+                    set off [expr {$off + $length}]
+                    set near 1
+                    foreach end [list $point $last] {
+                        set close 0
+                        foreach pin $pins {
+                            if {abs([lindex $end 0] - [lindex $pin 0]) <= $reach && abs([lindex $end 1] - [lindex $pin 1]) <= $reach} {
+                                set close 1
+                                break
+                            }
+                        }
+                        set near [expr {$near && $close}]
+                    }
+                    if {!$near} {
+                        set far [expr {$far + $length}]
+                    }
+                }
+            }
+            set last $point
+        } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+            set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            set bottom [[$via getBottomLayer] getName]
+            set top [[$via getTopLayer] getName]
+            set layer [expr {$layer eq $bottom ? $top : $bottom}]
+        } elseif {$op ni [list $::odb::dbWireDecoder_ITERM $::odb::dbWireDecoder_BTERM $::odb::dbWireDecoder_RULE \
+                $::odb::dbWireDecoder_RECT $::odb::dbWireDecoder_VWIRE]} {
+            error "trunk layers: unread path step $op on [$net getName]"
         }
     }
+    return [lmap value [list $total $off $far] { ord::dbu_to_microns $value }]
+}
+
+proc check_trunk_routed_layers {report_file trunk_names limit_um {reach_um 5.0}} {
+    set block [ord::get_db_block]
+    set channel [open $report_file w]
+    puts $channel [format "%-36s %10s %10s %12s" net total_um off_M6_M7 away_from_pins]
+    set worst 0.0
+    set worst_off 0.0
     foreach name $trunk_names {
-        if {![dict exists $seen $name]} {
-            error "trunk layers: no routed length for trunk net $name in $report_file"
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            close $channel
+            error "trunk layers: no trunk net $name"
+        }
+        lassign [trunk_off_layer_wire $net $reach_um] total off far
+        puts $channel [format "%-36s %10.1f %10.1f %12.1f" $name $total $off $far]
+        set worst [expr {max($worst, $far)}]
+        set worst_off [expr {max($worst_off, $off)}]
+        if {$far > $limit_um} {
+            close $channel
+            error [format "trunk layers: %s runs %.1f um off M6 and M7 away from its pins once routed (%.1f um in all), limit %.1f um" \
+                $name $far $off $limit_um]
         }
     }
-    puts [format "trunk layers: %d trunk nets, at most %.1f um each off M6 and M7 once routed" [dict size $seen] \
-        [tcl::mathfunc::max {*}[dict values $seen]]]
+    close $channel
+    if {![llength $trunk_names]} {
+        error "trunk layers: no trunk net"
+    }
+    puts [format "trunk layers: %d trunk nets, at most %.1f um each off M6 and M7 away from their pins (%.1f um in all) once routed" \
+        [llength $trunk_names] $worst $worst_off]
 }
