@@ -247,7 +247,11 @@ arrival, and an output budget of 500 ps means the chip needs the data 500 ps bef
 
 ``clk``, ``pclk``, ``scan_en`` and ``test_mode`` have no budget. ``scan_en`` and ``test_mode`` are held at each mode's
 values, so they must be static within a mode. In the hand-off SDCs each budget is written as a plain delay against the
-clock pin of one register that stands for the mean arrival (``-reference_pin``).
+clock pin of one register that stands for the mean arrival (``-reference_pin``). That is the top's register nearest the
+mean over all the cluster's registers on ``clk``, the engines' included: the hand-off sessions read the engines as
+timing views, so they count each engine's registers at its clock pin's arrival plus the mean latency inside that the
+engine's views give (``flow/cluster/flat_mean.tcl``), as the cluster's flow does. Read flat, the constraints pick
+the register nearest the same mean by ``at_mean_arrival``.
 
 Engine pins and budgets
 -----------------------
@@ -297,7 +301,8 @@ written again on each call. Logs go to ``build/handoff/REVISION/logs``.
      - The engine's layout, netlist and parasitics
      - Copied from the engine's final database
    * - ``rxe_engine/rxe_engine.lef``, ``rxe_engine_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - Abstract and timing views, each corner written in a session of its own
+     - Abstract and timing views, each corner written in a session of its own, setup and hold at each data input as a
+       table over the input's transition (10 to 320 ps)
      - ``flow/engine/views.tcl``
    * - ``rxe_engine/rxe_engine_func.sdc``, ``_capture.sdc``, ``_shift.sdc``
      - One self-contained SDC a mode
@@ -306,7 +311,8 @@ written again on each call. Logs go to ``build/handoff/REVISION/logs``.
      - The cluster's layout with the engines merged in, its netlist and parasitics
      - Copied from the cluster's final database
    * - ``rxe_cluster/rxe_cluster.lef``, ``rxe_cluster_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - Abstract and timing views, each corner written in a session of its own
+     - Abstract and timing views, each corner written in a session of its own, setup and hold at each data input as a
+       table over the input's transition (10 to 320 ps)
      - ``flow/handoff/cluster_views.tcl``
    * - ``rxe_cluster/rxe_cluster_func.sdc``, ``_capture.sdc``, ``_shift.sdc``
      - One self-contained SDC a mode
@@ -320,7 +326,10 @@ netlist and parasitics and carries the revised engine in its GDS and views. ``ec
 ``eco1``'s engine.
 
 The cluster's Liberty views are written with ideal drivers on the inputs, so the chip's own drivers are counted once,
-in its timing. The SRAMs have only a typical timing view, so every view that times through an engine is an estimate.
+in its timing. The tool that writes them gives each input's setup and hold as one figure at the transition that the
+session sets, so the views are written once for each of 10, 40, 80, 160 and 320 ps and each input check becomes a table
+over the input's transition (``flow/scripts/view_tables.tcl``): at 0 ps the engine's scan inputs read up to 20 ps
+better than at the 60 ps that the top gives them. Clock-to-output arcs keep the ideal clock transition. The SRAMs have only a typical timing view, so every view that times through an engine is an estimate.
 
 Revisions
 ---------
@@ -367,7 +376,9 @@ Open points
 - The engines' clock pins see ``clk`` 254.3 to 264.1 ps after the pin, over the 245 ps that the plan gave them, and
   the window misses its 595 ps end (620.3 ps); its 100 ps width is met (88.6 ps). The SLVT trunk of main's flow read
   504.3 to 586.0 ps in a scratch build, with one scan-input path into engine 3 then 19.3 ps short at the slow corner
-  in func; until a release run has it, the figures above stand.
+  in func; with the engine views' input checks over the transition and the flow's port budgets counted from the flat
+  mean, a second scratch build read 495.9 to 582.3 ps with flat timing met. Until a release run has them, the
+  figures above stand.
 - The bump pattern is our assumption of the chip's array, not the chip's own bump map.
 - Change order 2's top misses setup by 205.6 ps at the slow corner on the arbiter's grant paths, has 9 pins over the
   transition limit and, in release 1.0, three M2 shorts, so its hand-off views (``make handoff-eco2``) come from a

@@ -107,8 +107,10 @@ The base's own checks (``own-checks``) fail on the insertion and the arbiter res
 not applicable, as the revisions' lines say.
 
 Since the release, main's cluster flow puts the clock trunk's twelve cells on SLVT (record "Cluster clock trunk on
-SLVT": window 504.3 to 586.0 ps in a scratch build, one flat setup endpoint at -19.3 ps), and change order 2's stage
-ends with a mend round. No release run has read either. The mend round was run outside make on a copy of this run's
+SLVT": window 504.3 to 586.0 ps in a scratch build, one flat setup endpoint at -19.3 ps), writes the engine views'
+input checks as tables over the transition and counts the port budgets from the flat mean (record "Engine views over
+the input transition": flat timing +9.8 ps, window 495.9 to 582.3 ps in a second scratch build), and change order
+2's stage ends with a mend round. No release run has read any of them. The mend round was run outside make on a copy of this run's
 change order 2 database (``flow/eco/mend_round.sh signoff/rxe_cluster_eco2.toml`` with the stage's environment and
 ``-D eco_odb=final``): the routing check found the three shorts, one round routed ``net5563``, ``net5564`` and
 ``net6274`` again in 1.3 minutes with 0 markers, and the check then passed, 9.3 minutes in all. With the copy's GDS streamed as the stage streams it, the sign-off's routing and LVS checks

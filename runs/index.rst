@@ -296,6 +296,27 @@ SRAMs' typical-only view with a 10% derate, so its slacks are estimates.
        then levels and power pass and the drop run reads 3.95% (tool) with it
      - window 504.3 to 586.0 ps (skew 81.7 ps), both met; arbiter reserve +52.0 ps; 12 SLVT cells at the top
      - `Cluster clock trunk on SLVT <cluster_trunk_slvt.rst>`_
+   * - engine views with input checks over the transition and the port budgets' flat reference, scratch build of
+       the cluster from synthesis at 8 threads, closure rounds' engine-input margin 50 ps
+     - cluster
+     - final stage (stopped once at the old trunk-layer check, then run with its limit at 11 um)
+     - -13.6 (rounds, func); -14.5 (flat, scan_in[11] into engine 2, behind the 50 ps rule's repeater)
+     - \-
+     - +5.6 (rounds)
+     - 0
+     - 0 router markers
+     - \-
+     - `Engine views over the input transition <cluster_views_transition.rst>`_
+   * - the same build's final stage with the engine inputs at the common 5 ps margin
+     - cluster
+     - final database, GDS, own checks, sign-off (not recorded)
+     - +4.3 (rounds, func); +19.0 (sign-off); +9.8 (flat)
+     - 0
+     - +5.6 (rounds); +3.8 (sign-off); +2.1 (flat)
+     - 0
+     - 0 router markers; SIGNOFF OPEN, 29 pass, open the drop run (tool); own checks pass but the arbiter reserve
+     - window 495.9 to 582.3 ps (skew 86.4 ps), both met; arbiter reserve +38.2 ps
+     - `Engine views over the input transition <cluster_views_transition.rst>`_
 
 Other records: `Engine size against the tail state count <engine_tail_states.rst>`_,
 `Testbench, mutants and coverage <bench.rst>`_, `Sign-off on the placed databases <cluster_signoff_placed.rst>`_ and

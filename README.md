@@ -52,7 +52,7 @@ reads SIGNOFF PASS: the open and failed items are listed below and in `signoff/p
 - CI (`.ci/run` on a clean clone, empty HOME) passed 12 of 12 on commit b6d67fd, and after the release on commits
   b89852d and ac4dc91; the commits after ac4dc91 change only documents.
 
-After the release, main's flow changes in two places, neither yet read by a release run:
+After the release, main's flow changes in three places, none yet read by a release run:
 - The clock trunk's twelve cells are SLVT (commits 46176ab to 696b0ee; record "Cluster clock trunk on SLVT"). A
   scratch build of the cluster from the floorplan with this flow, at the flow's 8 threads on the engine database and
   views of release 1.0 (the same bytes in both release runs), read the window at 504.3 to 586.0 ps with 81.7 ps of
@@ -61,9 +61,19 @@ After the release, main's flow changes in two places, neither yet read by a rele
   engine power; with that run in place, levels and power (256.24 mW) pass and the drop run reads as on the release
   (the `tool:` row). It opens
   one flat setup endpoint, -19.3 ps at SS in func from `scan_in[12]` into engine 3, which the engines' timing views
-  hide from the top's flow (they read +29.4 ps there); it is listed in `signoff/pending`. Change order 2's stage ran
+  hid from the top's flow (they read +29.4 ps there); the next item mends that. Change order 2's stage ran
   on that top to its GDS: 192 cells counted, 0 markers, equivalence and frozen pass, grant paths -115.3 ps on the
   stage's own extraction.
+- The views' input checks are tables over the input transition (`flow/scripts/view_tables.tcl`; they were single
+  figures at 0 ps), and the top's flow counts the port budgets from the mean over all the cluster's registers, the
+  engines' included (`flow/cluster/flat_mean.tcl`; it saw the top's registers alone, 34 ps earlier at SS), with the
+  closure rounds' engine-input margin back at the common 5 ps; the hand-off views and SDCs use both, and the trunk's
+  layer check counts wire away from the net's pins (record "Engine views over the input transition"). A scratch
+  build of the cluster from synthesis with this flow, on release 1.0's engine database: flat timing passes (setup
+  +9.8 ps, hold +2.1 ps), the window reads 495.9 to 582.3 ps (skew 86.4 ps), both met, scan shift and both resets
+  pass, and the arbiter reserve reads +38.2 ps; its sign-off (not recorded) reads SIGNOFF OPEN with 29 checks
+  passing (setup +19.0 ps, hold +3.8 ps), open only the drop run's `tool:` row. The flow still reads the engines'
+  input paths about 20 ps better than flat timing (listed in the record); only flat timing judges them in full.
 - Change order 2's stage ends with the mend round that the cluster's closure and change order 1 already have: the
   sign-off's routing check reads the timing round's database and one more round routes the nets of its markers.
   On a copy of release 1.0's database of that stage, the check found the three shorts, the round routed the three
@@ -75,7 +85,7 @@ After the release, main's flow changes in two places, neither yet read by a rele
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV | 1,250 ps | engine +16.7 ps; cluster +29.6 ps (func), +64.4 ps in the test modes; flat +11.3 ps | met |
 | hold at FF, every mode | met | engine +2.1 ps; cluster +5.1 ps; flat +2.1 ps | met (estimate) |
-| insertion, cluster pin to flop / inside an engine | 595 ps / 350 ps | cluster 620.3 ps (flat, own check) / engine 318.5 ps; main's SLVT trunk 586.0 ps in a scratch build | met at the engine, open at the cluster |
+| insertion, cluster pin to flop / inside an engine | 595 ps / 350 ps | cluster 620.3 ps (flat, own check) / engine 318.5 ps; main's SLVT trunk 586.0 ps and 582.3 ps in two scratch builds | met at the engine, open at the cluster |
 | skew per engine / across the cluster | 80 ps / 100 ps | 75.6 ps with the SRAM pins / 88.6 ps (531.7 to 620.3 ps) | met |
 | engine clock entry from the cluster pin | 245 ps | 254.3 to 264.1 ps at the engines' clock pins (final stage's clock report); main's SLVT trunk 275.7 to 281.0 ps extracted in a scratch build (`make cluster-trunk-trace`) | open |
 | SLVT share | at most 25% | 2 cells in the engine, none at the top (main's flow: the trunk's 12 cells) | met |
