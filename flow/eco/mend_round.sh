@@ -19,7 +19,20 @@ check() {
         echo "mend: the routing check gave no verdict, see $out/logs/routing_check.log" >&2
         exit 1
     fi
-    grep -qE '^PASS +routing ' "$out/logs/routing_check.log"
+    # The routing is clean when every item of the check passes but the one on signoff/pending's rows, which fails
+    # when a row names a routing failure that is no longer there. That item is left to the full sign-off.
+    python3 - "$out/routing_check/report.json" <<'PY'
+import json, sys
+items = json.load(open(sys.argv[1]))["checks"]["routing"]["items"]
+if not items:
+    sys.exit("mend: the routing check listed no item")
+failed = [item["name"] for item in items if item["status"] != "pass" and not item["name"].startswith("pending/")]
+stale = [item["text"] for item in items if item["status"] != "pass" and item["name"].startswith("pending/")]
+if failed:
+    sys.exit(1)
+for text in stale:
+    print("mend: routing clean, but the sign-off will flag signoff/pending: " + text)
+PY
 }
 
 mkdir -p "$out/logs" "$out/mend/reports"
