@@ -84,7 +84,7 @@ The trunk stays on M6 (``runs/images/cluster_views_transition.png`` is the final
 The flow's later commit 4b23fa2 (the same scripts moved into ``flow/scripts/view_tables.tcl`` and
 ``flow/cluster/flat_mean.tcl``, the hand-off and change order 2 settings, the new trunk check and the 5 ps margin) ran
 the same way in a clean clone of its own with the engine folder copied in: ``make cluster-gds`` wrote the engine's views
-again and the cluster from synthesis, 23:31 to 00:52 UTC. Its final netlist and DEF are byte for byte those of the
+again and the cluster from synthesis, 23:29 to 00:52 UTC. Its final netlist and DEF are byte for byte those of the
 third build, its SPEF differs only in the date line, and its trunk check reads at most 2.4 um away from the pins
 (10.6 um in all), so the figures below stand for that commit.
 
