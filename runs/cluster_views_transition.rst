@@ -116,7 +116,16 @@ equivalence, gate-level simulation, mutants, clocks and power (256.2 mW) pass. O
 Change order 2 on this top
 --------------------------
 
-ECO2_RESULTS
+``make eco2-cluster`` on the third build, at the ECO rounds' 4 threads. The first attempt stopped in its first round,
+whose constraints now call ``flat_mean_reference`` without the engine latency file in the stage's environment (fixed
+in commit c5a0632). The second, with it, rebuilt change order 1's engine by make (the same
+transplant: 171 gates and 4 scan flops; the mend round routed 3 nets of 2 markers again, and the check then found
+none) and ran change order 2's patch round (112 cells
+placed, 201 changed nets routed, 0 markers after four passes, func setup -106.2 ps on the round's extraction) and its
+timing round (270 changed nets, 0 markers after two passes, worst transition 503.7 ps at ``eco2_cell73/B``). The
+sign-off's routing check then found no marker but failed on the item that flags the pending row
+``rxe_cluster-eco2:routing`` as stale, and the mend script stopped the stage as if markers were left (mended in commit
+aa46522; the rows left ``signoff/pending`` in e6ea42f). ECO2_THIRD
 
 Outcome
 -------
