@@ -125,7 +125,13 @@ placed, 201 changed nets routed, 0 markers after four passes, func setup -106.2 
 timing round (270 changed nets, 0 markers after two passes, worst transition 503.7 ps at ``eco2_cell73/B``). The
 sign-off's routing check then found no marker but failed on the item that flags the pending row
 ``rxe_cluster-eco2:routing`` as stale, and the mend script stopped the stage as if markers were left (mended in commit
-aa46522; the rows left ``signoff/pending`` in e6ea42f). ECO2_THIRD
+aa46522; the rows left ``signoff/pending`` in e6ea42f). The third attempt, with the two rows out of the scratch
+checkout's pending file, ran the timing round again (the same 125 cells placed, 270 nets, 0 markers after two
+passes) to its GDS, 01:24 to 02:16 UTC: the routing check found no marker, the sign-off's equivalence and frozen
+items pass (``--only equiv,frozen``), and ``checks/eco_cells.py`` counts 235 cells (115 added, 120 resized) against
+the 400. On the round's own extraction the grant paths read -143.2 ps at SS (56 failing endpoints, ``urgent[6]`` to
+``m_evt_data[32]``; this base keeps +38.2 ps of the reserve), and 34 pins exceed the 320 ps transition limit at SS
+(worst 503.7 ps at ``eco2_cell73/B``). The revision's full sign-off was not run on this build.
 
 Outcome
 -------

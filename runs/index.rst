@@ -317,6 +317,17 @@ SRAMs' typical-only view with a 10% derate, so its slacks are estimates.
      - 0 router markers; SIGNOFF OPEN, 29 pass, open the drop run (tool); own checks pass but the arbiter reserve
      - window 495.9 to 582.3 ps (skew 86.4 ps), both met; arbiter reserve +38.2 ps
      - `Engine views over the input transition <cluster_views_transition.rst>`_
+   * - change order 2 on that top (make eco2-cluster, ECO rounds at 4 threads; third attempt, the first two stopped
+       on a missing latency file and on a stale pending row)
+     - cluster, revision eco2
+     - GDS, equivalence and frozen (sign-off --only)
+     - -143.2 (rounds, grant paths, 56 endpoints)
+     - \-
+     - +5.6 (rounds)
+     - 0
+     - 0 router markers; 34 pins over 320 ps (worst 503.7 ps)
+     - 235 cells counted of 400
+     - `Engine views over the input transition <cluster_views_transition.rst>`_
 
 Other records: `Engine size against the tail state count <engine_tail_states.rst>`_,
 `Testbench, mutants and coverage <bench.rst>`_, `Sign-off on the placed databases <cluster_signoff_placed.rst>`_ and

@@ -50,7 +50,7 @@ reads SIGNOFF PASS: the open and failed items are listed below and in `signoff/p
   timing, skew, SLVT, utilization, scan shift and both four-state resets pass; insertion reads 620.3 ps. Change order
   2: the same pass, flat setup fails with the grant paths (-205.6 ps) and insertion reads 633.3 ps (skew 83.6 ps).
 - CI (`.ci/run` on a clean clone, empty HOME) passed 12 of 12 on commit b6d67fd, and after the release on commits
-  b89852d, ac4dc91, 4b23fa2 (the views change's flow) and 038cef1.
+  b89852d, ac4dc91, 4b23fa2 (the views change's flow), 038cef1 and b3c49bf; the later commits change only documents.
 
 After the release, main's flow changes in three places, none yet read by a release run, so the pending rows of change
 order 2's routing and LVS, which release 1.0 failed, are no longer listed:
@@ -75,6 +75,8 @@ order 2's routing and LVS, which release 1.0 failed, are no longer listed:
   pass, and the arbiter reserve reads +38.2 ps; its sign-off (not recorded) reads SIGNOFF OPEN with 29 checks
   passing (setup +19.0 ps, hold +3.8 ps), open only the drop run's `tool:` row. The flow still reads the engines'
   input paths about 20 ps better than flat timing (listed in the record); only flat timing judges them in full.
+  Change order 2's stage on that top ran to its GDS: 235 cells counted, 0 markers, equivalence and frozen pass, grant
+  paths -143.2 ps and 34 pins over the transition limit on the stage's own extraction.
 - Change order 2's stage ends with the mend round that the cluster's closure and change order 1 already have: the
   sign-off's routing check reads the timing round's database and one more round routes the nets of its markers.
   On a copy of release 1.0's database of that stage, the check found the three shorts, the round routed the three
