@@ -66,8 +66,9 @@ Build
 -----
 
 A scratch build outside any release run: the engine's database of release 1.0 (the engine flow is unchanged), its
-views written again with the tables, and the cluster from synthesis at the flow's 8 threads, with the flow of commit
-69dae41 (the two fixes, before they moved into shared scripts). The final stage ran three times:
+views written again with the tables, and the cluster from synthesis at the flow's 8 threads, with a working commit of the
+two fixes (not kept on main, whose commit c5a0632 holds the same logic in shared scripts). The final stage ran three
+times:
 
 1. 21:13 to 22:01 UTC on 26 December 2026, synthesis to the final stage: global route without overflow (func setup
    +44.6 ps and hold +14.8 ps after its repair, arbiter grant paths +105.4 ps with the flow's reserve margin), 0
@@ -76,17 +77,17 @@ views written again with the tables, and the cluster from synthesis at the flow'
    a repeater halfway along the 108 um net behind ``place5407`` on ``scan_in[11]`` into engine 2, under the 50 ps
    rule at +47.0 ps, and made ``place5407`` a BUFx12f; the round read +101.9 ps before the new nets had wires, its own
    extraction -13.6 ps, and flat timing -14.5 ps, since the larger buffer loads the BUFx3 before it.
-3. The final stage with the common 5 ps (commit 4b23fa2): neither round touched the engines' inputs, and the second
+3. The final stage with the common 5 ps (as in commit 1d4e9ee): neither round touched the engines' inputs, and the second
    round ended at func setup +4.3 ps and hold +5.6 ps on its own extraction, 0 failing endpoints.
 
 The trunk stays on M6 (``runs/images/cluster_views_transition.png`` is the final layout).
 
-The flow's later commit 4b23fa2 (the same scripts moved into ``flow/scripts/view_tables.tcl`` and
-``flow/cluster/flat_mean.tcl``, the hand-off and change order 2 settings, the new trunk check and the 5 ps margin) ran
-the same way in a clean clone of its own with the engine folder copied in: ``make cluster-gds`` wrote the engine's views
+A later working commit whose flow files are those of main's commit 1d4e9ee (the same logic moved into
+``flow/scripts/view_tables.tcl`` and ``flow/cluster/flat_mean.tcl``, the hand-off and change order 2 settings, the new
+trunk check and the 5 ps margin) ran the same way in a clean clone of its own with the engine folder copied in: ``make cluster-gds`` wrote the engine's views
 again and the cluster from synthesis, 23:29 to 00:52 UTC. Its final netlist and DEF are byte for byte those of the
 third build, its SPEF differs only in the date line, and its trunk check reads at most 2.4 um away from the pins
-(10.6 um in all), so the figures below stand for that commit.
+(10.6 um in all), so the figures below stand for the flow of commit 1d4e9ee.
 
 Own checks on the third build
 -----------------------------

@@ -50,7 +50,7 @@ reads SIGNOFF PASS: the open and failed items are listed below and in `signoff/p
   timing, skew, SLVT, utilization, scan shift and both four-state resets pass; insertion reads 620.3 ps. Change order
   2: the same pass, flat setup fails with the grant paths (-205.6 ps) and insertion reads 633.3 ps (skew 83.6 ps).
 - CI (`.ci/run` on a clean clone, empty HOME) passed 12 of 12 on commit b6d67fd, and after the release on commits
-  b89852d, ac4dc91, 4b23fa2 (the views change's flow), 038cef1 and b3c49bf; the later commits change only documents.
+  b89852d, ac4dc91, 038cef1 and b3c49bf (the views change's flow); the later commits change only documents.
 
 After the release, main's flow changes in three places, none yet read by a release run, so the pending rows of change
 order 2's routing and LVS, which release 1.0 failed, are no longer listed:
