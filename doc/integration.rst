@@ -68,10 +68,11 @@ cluster's ``clk`` pin with theirs. All port budgets count from the mean register
      - Measured
    * - ``clk`` pin to the latest register or SRAM clock pin
      - 595 ps
-     - 620.3 ps (engine 1's configuration registers, flat timing with the 5% derate)
+     - 582.3 ps (engine 1's configuration registers, flat timing with the 5% derate)
    * - ``clk`` pin to each engine's clock pin
      - 245 ps
-     - 254.3 to 264.1 ps (the final stage's clock report, extracted, the engines as their timing views)
+     - 225.0 to 228.8 ps (the final stage's clock report, extracted, the engines as their timing views, middle of
+       early and late)
    * - Engine clock pin to any register or SRAM clock pin
      - 350 ps
      - 318.5 ps
@@ -80,21 +81,19 @@ cluster's ``clk`` pin with theirs. All port budgets count from the mean register
      - 75.6 ps with the SRAM pins
    * - Skew across the cluster
      - 100 ps
-     - 88.6 ps (531.7 to 620.3 ps)
+     - 86.4 ps (495.9 to 582.3 ps)
    * - Mean arrival at the top's registers
      - none
-     - 524.8 ps (the sign-off run's mean over the top's registers)
+     - 495.8 ps (the sign-off run's mean over the top's registers)
    * - ``pclk`` pin to any register
      - none
      - about 100 ps (global route)
 
-The measured figures come from one ``make signoff`` on a clean checkout of commit b6d67fd (release 1.0), read on
+The measured figures come from one ``make signoff`` on a clean checkout of commit 97c6d6b (release 1.1), read on
 the extracted final databases by the sign-off command and the project's own checks, and the engines' clock pins by
 the final stage's clock report. Every figure that includes an SRAM rests on its typical-only view, so all of them are
-estimates. The skew is met; the insertion is over its target by 25.3 ps, because the trunk's LVT cells bring
-``clk`` to the engines' clock pins later than the plan's 245 ps. Main's flow after the release puts the trunk's twelve
-cells on SLVT, which in a scratch build read 504.3 to 586.0 ps with 81.7 ps of skew (record "Cluster clock trunk on
-SLVT"); until a release run has it, the figures above stand.
+estimates. The window is met at both ends: the trunk's twelve SLVT cells bring ``clk`` to the engines' clock pins
+about 17 ps inside the plan's 245 ps. Release 1.0, with the trunk on LVT, read 620.3 ps at the window's end.
 
 Resets
 ------
@@ -186,7 +185,8 @@ the bump pads, so the drop in the package and in the bumps themselves is not par
    * - Top
      - 2%
      - The bump pads on the M9 straps
-     - 3.95% on VDD and 3.61% on VSS, worst over the engines
+     - 3.95% VDD and 3.61% VSS, worst over the engines, as the drop run models them; 0.97% VDD and 1.71% VSS at the worst feed point with the
+       engines' current spread over their straps (own check)
    * - Rail
      - 3%
      -
@@ -195,7 +195,7 @@ the bump pads, so the drop in the package and in the bumps themselves is not par
 
 Each SRAM is counted at 2.5 mW. An engine drew 31.6 mW on the testbench's workload, 28.7 mW of it in the SRAMs
 (estimate, from the SRAMs' typical view). The cluster drew 256.2 mW on the same workload (sign-off's power check in the release
-run of commit b6d67fd), an estimate on the same view. The drop figures hold only for
+run of commit 97c6d6b), an estimate on the same view. The drop figures hold only for
 the bump pattern above. If the chip places the cluster so that its bumps fall elsewhere (another pitch or offset, or a
 mirrored cluster), the generator's offsets must be set to match and the top's drop run repeated.
 
@@ -373,13 +373,10 @@ Open points
 - The top's drop run feeds each engine's current in at its centre line and reads 3.95% (VDD) and 3.61% (VSS). With the
   current spread over the engines' straps, the project's own solve reads 0.97% and 1.71% at the worst feed point, so
   the top's share of 2% holds only by that check.
-- The engines' clock pins see ``clk`` 254.3 to 264.1 ps after the pin, over the 245 ps that the plan gave them, and
-  the window misses its 595 ps end (620.3 ps); its 100 ps width is met (88.6 ps). The SLVT trunk of main's flow read
-  504.3 to 586.0 ps in a scratch build, with one scan-input path into engine 3 then 19.3 ps short at the slow corner
-  in func; with the engine views' input checks over the transition and the flow's port budgets counted from the flat
-  mean, a second scratch build read 495.9 to 582.3 ps with flat timing met. Until a release run has them, the
-  figures above stand.
+- The top's flow reads the engines' input paths about 20 ps better than flat timing (half in the port budgets'
+  reference, whose engine latency comes from an ideal clock edge at the engine's pin, half inside the engine). Flat
+  timing, which judges them, passes (+9.8 ps setup in func at SS, +2.1 ps hold at FF in release 1.1).
 - The bump pattern is our assumption of the chip's array, not the chip's own bump map.
-- Change order 2's top misses setup by 205.6 ps at the slow corner on the arbiter's grant paths, has 9 pins over the
-  transition limit and, in release 1.0, three M2 shorts, so its hand-off views (``make handoff-eco2``) come from a
-  database that is not clean.
+- Change order 2's top misses setup by 143.2 ps at the slow corner on the arbiter's grant paths, has 32 pins over the
+  transition limit at SS and closes the clock window at 595.6 ps, 0.6 ps late, so its hand-off views (``make handoff-eco2``)
+  come from a database that is routed and clean but misses timing.

@@ -328,6 +328,18 @@ SRAMs' typical-only view with a 10% derate, so its slacks are estimates.
      - 0 router markers; 34 pins over 320 ps (worst 503.7 ps)
      - 235 cells counted of 400
      - `Engine views over the input transition <cluster_views_transition.rst>`_
+   * - release run (release 1.1): one make signoff on a clean checkout of commit 97c6d6b, empty build folder,
+       SIGNOFF_RECORD=1, trunk on SLVT, engine views over the input transition, port budgets from the flat mean
+     - every level, base and both revisions
+     - GDS, hand-off views, sign-off at every level, own checks
+     - engine +16.7; cluster +19.0 (func), flat +9.8; ECO 2 top -143.2 (grant paths)
+     - 0 (base)
+     - engine +2.1; cluster +3.8; flat +2.1
+     - 0
+     - every level 0 router markers, DRC and LVS clean; engines SIGNOFF PASS, cluster OPEN (ir, tool), ECO 1 top
+       OPEN (frozen, ir, tools), ECO 2 top OPEN (slack, electrical, ir)
+     - window 495.9 to 582.3 ps (skew 86.4 ps), both met; arbiter reserve +38.2 ps; ECO 2 window end 595.6 ps
+     - `Closure record <closure.rst>`_
 
 Other records: `Engine size against the tail state count <engine_tail_states.rst>`_,
 `Testbench, mutants and coverage <bench.rst>`_, `Sign-off on the placed databases <cluster_signoff_placed.rst>`_ and

@@ -1,49 +1,49 @@
 name,figure,value
 rxe_cluster,bench_bytes_per_cycle,7.99
 rxe_cluster,bench_cycles,12271
-rxe_cluster,cell_area_um2,2781.82
+rxe_cluster,cell_area_um2,2777.3
 rxe_cluster,core_area_um2,168907
 rxe_cluster,die_area_um2,169224
 rxe_cluster,excepted_endpoints,540
 rxe_cluster,exceptions,14
-rxe_cluster,hold_slack_ns,0.005103
+rxe_cluster,hold_slack_ns,0.003817
 rxe_cluster,max_delays_ns,1.25
 rxe_cluster,period_ns,1.25
-rxe_cluster,power_mw,256.201
-rxe_cluster,setup_slack_ns,0.029646
+rxe_cluster,power_mw,256.173
+rxe_cluster,setup_slack_ns,0.01901
 rxe_cluster,synth_cells,13275
-rxe_cluster,timed_endpoints,25959
-rxe_cluster,wire_length_um,379918
+rxe_cluster,timed_endpoints,25944
+rxe_cluster,wire_length_um,385310
 rxe_cluster-eco1,bench_bytes_per_cycle,7.99
 rxe_cluster-eco1,bench_cycles,12271
-rxe_cluster-eco1,cell_area_um2,2781.82
+rxe_cluster-eco1,cell_area_um2,2777.3
 rxe_cluster-eco1,core_area_um2,168907
 rxe_cluster-eco1,die_area_um2,169224
 rxe_cluster-eco1,excepted_endpoints,540
 rxe_cluster-eco1,exceptions,14
-rxe_cluster-eco1,hold_slack_ns,0.005103
+rxe_cluster-eco1,hold_slack_ns,0.003817
 rxe_cluster-eco1,max_delays_ns,1.25
 rxe_cluster-eco1,period_ns,1.25
-rxe_cluster-eco1,power_mw,256.227
-rxe_cluster-eco1,setup_slack_ns,0.029646
+rxe_cluster-eco1,power_mw,256.199
+rxe_cluster-eco1,setup_slack_ns,0.01901
 rxe_cluster-eco1,synth_cells,13275
-rxe_cluster-eco1,timed_endpoints,25959
-rxe_cluster-eco1,wire_length_um,379918
+rxe_cluster-eco1,timed_endpoints,25944
+rxe_cluster-eco1,wire_length_um,385310
 rxe_cluster-eco2,bench_bytes_per_cycle,7.99
 rxe_cluster-eco2,bench_cycles,12271
-rxe_cluster-eco2,cell_area_um2,2816.51
+rxe_cluster-eco2,cell_area_um2,2806.2
 rxe_cluster-eco2,core_area_um2,168907
 rxe_cluster-eco2,die_area_um2,169224
 rxe_cluster-eco2,excepted_endpoints,540
 rxe_cluster-eco2,exceptions,14
-rxe_cluster-eco2,hold_slack_ns,0.006182
+rxe_cluster-eco2,hold_slack_ns,0.004467
 rxe_cluster-eco2,max_delays_ns,1.25
 rxe_cluster-eco2,period_ns,1.25
-rxe_cluster-eco2,power_mw,256.253
-rxe_cluster-eco2,setup_slack_ns,-0.205608
+rxe_cluster-eco2,power_mw,256.232
+rxe_cluster-eco2,setup_slack_ns,-0.143203
 rxe_cluster-eco2,synth_cells,13298
-rxe_cluster-eco2,timed_endpoints,26007
-rxe_cluster-eco2,wire_length_um,387919
+rxe_cluster-eco2,timed_endpoints,25992
+rxe_cluster-eco2,wire_length_um,394022
 rxe_engine,bench_bytes_per_cycle,7.99
 rxe_engine,bench_cycles,12271
 rxe_engine,cell_area_um2,4131.35
