@@ -4,6 +4,8 @@
 // accesses end with apb_pslverr and no request is sent.
 module rxe_apb_bridge (
   input  logic        pclk,
+  // The APB reset's copy that asserts and releases on pclk edges, so that a presetn falling
+  // between edges reaches the issue logic and the 52 flops behind it on one edge
   input  logic        apb_rst_n,
   input  logic        core_active,
 

@@ -42,6 +42,7 @@ module rxe_cluster (
   logic core_rst_n;
   logic apb_rst_n;
   logic core_active_apb;
+  logic engine_rst_in_n;
   logic engine_rst_n;
 
   // APB handshake
@@ -112,6 +113,7 @@ module rxe_cluster (
     .presetn         (presetn),
     .test_mode       (test_mode),
     .core_rst_n      (core_rst_n),
+    .engine_rst_in_n (engine_rst_in_n),
     .apb_rst_n       (apb_rst_n),
     .core_active_apb (core_active_apb)
   );
@@ -161,6 +163,7 @@ module rxe_cluster (
   rxe_ingress u_ingress (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .rst_pin_n           (rst_n),
     .scan_en             (scan_en),
     .s_axis_tvalid       (s_axis_tvalid),
     .s_axis_tready       (s_axis_tready),
@@ -185,6 +188,7 @@ module rxe_cluster (
     .clk                      (clk),
     .rst_n                    (core_rst_n),
     .scan_en                  (scan_en),
+    .engine_rst_in_n          (engine_rst_in_n),
     .engine_rst_n             (engine_rst_n),
     .beat_valid_in            (west_valid),
     .beat_data_in             (west_data),

@@ -1,11 +1,13 @@
 // AXI4-Stream ingress at the west end. Beats enter a two-entry skid buffer whose ready is a
-// register, and the head beat is dispatched to its engine, at most one per cycle, when that
+// register, gated at the port by the rst_n pin, and the head beat is dispatched to its engine, at most one per cycle, when that
 // engine holds a credit. Each engine's ready flag is registered one cycle ahead from the
 // buffer's and the credits' next state, so a beat offered on a set flag goes out in the next
 // cycle. Beats that break the tkeep rule go on as zero-byte beats and are counted.
 module rxe_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  // The rst_n pin itself, which holds s_axis_tready low from the moment the core reset asserts
+  input  logic         rst_pin_n,
   input  logic         scan_en,
 
   input  logic         s_axis_tvalid,
@@ -44,6 +46,7 @@ module rxe_ingress (
   logic [7:0][2:0]       credit;
   logic [7:0]            credit_return_q;
 
+  logic                  accept;
   logic                  transfer;
   logic                  dispatch;
   logic                  head_from_input;
@@ -77,7 +80,12 @@ module rxe_ingress (
   assign head_engine = head_user[2:0];
   assign skid_engine = skid_beat[BEAT_WIDTH-8 -: 3];  // tuser[2:0] of the skid beat
 
-  assign transfer        = s_axis_tvalid && s_axis_tready;
+  // The pin reaches only the port. Inside, a transfer is judged by the register, so no flop that
+  // the reset does not clear has the asynchronously asserted reset in its enable or data cone.
+  // While the pin is low and the register not yet cleared, a beat may be taken inside that the
+  // source still holds, and the reset then clears it.
+  assign s_axis_tready   = accept && rst_pin_n;
+  assign transfer        = s_axis_tvalid && accept;
   assign dispatch        = head_valid && credit[head_engine] != 3'd0;
   assign head_from_skid  = skid_valid && dispatch;
   assign head_from_input = transfer && (!head_valid || dispatch);
@@ -90,11 +98,11 @@ module rxe_ingress (
     if (!rst_n) begin
       head_valid    <= 1'b0;
       skid_valid    <= 1'b0;
-      s_axis_tready <= 1'b0;
+      accept        <= 1'b0;
     end else begin
       head_valid    <= head_valid_next;
       skid_valid    <= skid_valid_next;
-      s_axis_tready <= !skid_valid_next;
+      accept        <= !skid_valid_next;
     end
   end
 

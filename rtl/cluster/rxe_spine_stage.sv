@@ -3,6 +3,7 @@ module rxe_spine_stage (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             engine_rst_in_n,
   output logic             engine_rst_n,
 
   // Beats to the engines
@@ -57,9 +58,10 @@ module rxe_spine_stage (
   logic [31:0] rdata_any;
 
   // Engine reset
-  // The engines take their reset one cycle after the west end, from this copy beside them.
+  // The engines take their reset from this copy beside them. Its input is the core reset's copy
+  // that asserts on a clk edge, so this flop never samples a reset that changes between edges.
   always_ff @(posedge clk) begin
-    engine_rst_n <= rst_n;
+    engine_rst_n <= engine_rst_in_n;
   end
 
   // Beats
