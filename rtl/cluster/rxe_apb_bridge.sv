@@ -4,8 +4,10 @@
 // accesses end with apb_pslverr and no request is sent.
 module rxe_apb_bridge (
   input  logic        pclk,
-  // The APB reset's copy that asserts and releases on pclk edges, so that a presetn falling
-  // between edges reaches the issue logic and the 52 flops behind it on one edge
+  // The APB reset as its synchronizer gives it, for the output registers, and its copy that
+  // asserts on a pclk edge, for the access control. A presetn that falls between edges must
+  // not reach issue, the enable of the toggle and the 52 request flops that it does not clear.
+  input  logic        apb_port_rst_n,
   input  logic        apb_rst_n,
   input  logic        core_active,
 
@@ -99,7 +101,7 @@ module rxe_apb_bridge (
   end
 
   always_ff @(posedge pclk) begin
-    if (!apb_rst_n) begin
+    if (!apb_port_rst_n) begin
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata  <= '0;

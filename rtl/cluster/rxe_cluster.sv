@@ -40,6 +40,7 @@ module rxe_cluster (
 
   // Resets
   logic core_rst_n;
+  logic apb_port_rst_n;
   logic apb_rst_n;
   logic core_active_apb;
   logic engine_rst_in_n;
@@ -114,6 +115,7 @@ module rxe_cluster (
     .test_mode       (test_mode),
     .core_rst_n      (core_rst_n),
     .engine_rst_in_n (engine_rst_in_n),
+    .apb_port_rst_n  (apb_port_rst_n),
     .apb_rst_n       (apb_rst_n),
     .core_active_apb (core_active_apb)
   );
@@ -121,6 +123,7 @@ module rxe_cluster (
   // West end
   rxe_apb_bridge u_apb_bridge (
     .pclk            (pclk),
+    .apb_port_rst_n  (apb_port_rst_n),
     .apb_rst_n       (apb_rst_n),
     .core_active     (core_active_apb),
     .apb_psel        (apb_psel),

@@ -8,11 +8,11 @@ module rxe_reset_control (
   input  logic test_mode,
   output logic core_rst_n,
   output logic engine_rst_in_n,
+  output logic apb_port_rst_n,
   output logic apb_rst_n,
   output logic core_active_apb
 );
 
-  logic apb_async_rst_n;
   logic core_edge_rst_n;
   logic apb_edge_rst_n;
 
@@ -28,21 +28,20 @@ module rxe_reset_control (
     .clk         (pclk),
     .async_rst_n (presetn),
     .test_mode   (test_mode),
-    .rst_n       (apb_async_rst_n)
+    .rst_n       (apb_port_rst_n)
   );
 
   // Copies that assert on a clock edge
-  // The APB logic holds the request toggle and the request registers, which presetn does not
-  // clear, and the engines hold flops that their reset does not clear. Each takes its reset through
-  // two more plain flops of its own clock, so that every flop behind it sees the reset change on the
-  // same edge, on a timed path, and none samples a reset that falls between edges. In test_mode
-  // the pins drive these resets directly, as they drive the synchronizers' outputs.
+  // The APB access control drives the request toggle and the request registers, which presetn
+  // does not clear, and the engines hold flops that their reset does not clear. Each takes its
+  // reset through two more plain flops of its own clock, so that every flop behind it sees the
+  // reset change on one edge, on a timed path. In test_mode the pins drive these copies directly.
   rxe_sync #(
     .WIDTH  (1),
     .STAGES (2)
   ) u_apb_reset_edge (
     .clk (pclk),
-    .d   (apb_async_rst_n),
+    .d   (apb_port_rst_n),
     .q   (apb_edge_rst_n)
   );
 
