@@ -110,6 +110,10 @@ if {$mode eq "func"} {
     # to the synchronizers and the copy of the core reset on pclk.
     set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
     set_false_path -hold -from [get_ports {rst_n presetn}]
+
+    # rst_n also gates s_axis_tready at the port, so that no beat is taken once the core reset is asserted. The bound
+    # counts the port's 500 ps output budget, so the port falls at most 250 ps after the pin.
+    set_max_delay 750 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports s_axis_tready]
 } else {
     # In test_mode the pins reset the registers directly, and the tester times them like other inputs. rst_n also
     # reaches the core reset's copy on pclk, a crossing held to one functional period like the others, so the tester

@@ -67,7 +67,7 @@ asynchronous to each other.
    * - ``s_axis_tready``
      - out
      - 1
-     - Ingress ready, a register output
+     - Ingress ready, a register output that ``rst_n`` gates low at the port
    * - ``s_axis_tdata``
      - in
      - 128
@@ -158,7 +158,8 @@ dropped and counted in ``DROPPED_BYTES`` and ``MALFORMED_BEATS``, and the beat s
 beat with its last flag, slot and new-flow flag, so that a packet boundary is never lost. Dropped bytes take no
 offset in the packet.
 
-``s_axis_tready`` is low while the core reset is asserted, and otherwise falls only while the ingress buffer is full.
+``s_axis_tready`` is low while ``rst_n`` is low (see `Resets`_), and otherwise falls only while the ingress buffer is
+full.
 ``s_axis_engine_ready[k]`` is a register output. When it is set in a cycle, a beat for engine k transferred in that
 cycle is passed on without stalling the stream. A beat for an engine whose bit is clear is still accepted while
 ``s_axis_tready`` is high, but it waits at the head of the ingress buffer until that engine has room, and every later
@@ -482,16 +483,21 @@ there.
    * - Event
      - Outcome
    * - ``rst_n`` low, ``presetn`` high
-     - ``s_axis_tready``, ``s_axis_engine_ready`` and ``m_evt_valid`` are low. Events of bytes taken before the reset may
-       be lost, from some point on in each engine's order. Every counter, register and context is cleared. An APB
-       access that is in progress, or starts while the core is in reset, ends with ``apb_pslverr`` and is never repeated
-       into the core after the reset. Its write may or may not have taken effect before the reset cleared it. An access
-       whose response the core had already sent when ``rst_n`` fell may still end without ``apb_pslverr``, up to 3
-       ``pclk`` cycles after the fall, and its write then took effect before the reset. An access that starts in the
-       last 6 ``pclk`` cycles of a core reset may instead wait and be carried out once after it.
+     - ``s_axis_tready`` falls with ``rst_n``, at most 250 ps after it at the port, so a beat offered at the next
+       ``clk`` edge stays with the source unless that edge comes sooner than 250 ps plus the source's setup time, and a
+       beat taken there is lost in the reset. ``s_axis_engine_ready`` and ``m_evt_valid`` fall at the first ``clk`` edge
+       after ``rst_n`` falls, so an event offered at that edge with ``m_evt_ready`` high is transferred there. All three
+       stay low while ``rst_n`` is low. Events of bytes taken before the reset may be lost, from some point on in each
+       engine's order. Every counter, register and context is cleared. An APB access that is in progress, or starts
+       while the core is in reset, ends with ``apb_pslverr`` and is never repeated into the core after the reset. Its
+       write may or may not have taken effect before the reset cleared it. An access whose response the core had already
+       sent when ``rst_n`` fell may still end without ``apb_pslverr``, up to 3 ``pclk`` cycles after the fall, and its
+       write then took effect before the reset. An access that starts in the last 6 ``pclk`` cycles of a core reset may
+       instead wait and be carried out once after it.
    * - ``presetn`` low, ``rst_n`` high
-     - Traffic and events go on unchanged. ``apb_pready`` and ``apb_pslverr`` are low. An access that was in progress
-       is abandoned and its request, if it reached the core, is carried out there but never repeated.
+     - Traffic and events go on unchanged. ``apb_pready`` and ``apb_pslverr`` are low from the first ``pclk`` edge after
+       ``presetn`` falls. An access that was in progress is abandoned and its request, if it reached the core, is
+       carried out there but never repeated.
    * - Both low
      - As for ``rst_n``, and the APB side is reset too.
    * - First cycle after a release

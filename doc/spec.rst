@@ -534,7 +534,7 @@ Cluster
 Ingress and dispatch
 ~~~~~~~~~~~~~~~~~~~~
 
-The ingress is a registered skid buffer of two entries, and ``s_axis_tready`` is a flop. At its output the
+The ingress is a registered skid buffer of two entries, and ``s_axis_tready`` is a flop gated by ``rst_n``. At its output the
 ``s_axis_tkeep`` check finds malformed beats (see Linhares-RXE interface, Ingress). Such a beat's bytes are dropped
 and counted, and the beat still goes on as a zero-byte beat with its last flag, slot and new-flow flag, so that the
 packet boundary is kept.
@@ -583,8 +583,17 @@ Resets
 
 Both resets assert asynchronously and release synchronously to the clock of their domain through reset synchronizers at
 the west end. All other flops have a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. The
-synchronized resets act on the following clock edges. Both clocks must run while a reset is asserted. The core reset
-reaches the engines as a registered synchronous input.
+synchronized resets act on the following clock edges. Both clocks must run while a reset is asserted.
+
+A reset that falls between clock edges is safe only for a flop that it clears, since such a flop is cleared again at the
+next edge whatever it took at the first. Every flop that the synchronizers' outputs reach is of that kind. The APB
+access control, which drives the request toggle and the request registers that ``presetn`` does not clear, and the
+engines, which hold flops that their reset does not clear, take their reset through two more plain flops of their own
+clock instead. Their reset thus asserts on a clock edge, on a timed path, and every flop behind it sees it on the same
+edge. A ``presetn`` that falls just before the edge at which the bridge issues a request issues it on the toggle and all
+51 request flops together, or on none of them. The engines and the statistics take their reset from the core reset's
+copy through one more flop beside the engines, so they enter and leave reset three ``clk`` edges after the rest of the
+top.
 
 The core reset also enters the ``pclk`` domain through two plain synchronizer flops with no asynchronous path, so that
 it asserts and releases there on a ``pclk`` edge. This means that the flops behind
@@ -595,18 +604,21 @@ done.
 The outcome of each case at the ports is given in Linhares-RXE interface (Resets). The design reaches it as follows.
 
 ``rst_n`` alone
-   The engines, dispatch and credits, event path, statistics and the core side of the bridge are cleared. The ``s_axis``
-   and ``m_evt`` handshake outputs are low from the first ``clk`` edge of the reset. Once the ``pclk`` side sees the
-   core reset, an access in progress or starting ends with ``apb_pslverr``, and that side clears its request toggle.
-   While in reset, the core side's record of the last request follows the synchronized request toggle, so that both
-   sides leave the reset in step. The APB state machine itself is reset only by ``presetn``. The access ends instead of
-   hanging, and it is never repeated into the core after the reset.
+   The engines, dispatch and credits, event path, statistics and the core side of the bridge are cleared. The pin itself
+   gates ``s_axis_tready`` at the port, so that no beat is taken once the reset is asserted, while the ingress judges a
+   transfer by the register behind the gate, so that no flop has the pin in its cone. ``s_axis_engine_ready`` and
+   ``m_evt_valid`` are registers cleared by the synchronized reset and fall at the first ``clk`` edge of the reset. Once
+   the ``pclk`` side sees the core reset, an access in progress or starting ends with ``apb_pslverr``, and that side
+   clears its request toggle. While in reset, the core side's record of the last request follows the synchronized
+   request toggle, so that both sides leave the reset in step. The APB state machine itself is reset only by
+   ``presetn``. The access ends instead of hanging, and it is never repeated into the core after the reset.
 
 ``presetn`` alone
-   The APB state machine is reset, and traffic and events go on. The ``pclk`` side keeps its request toggle through an
-   APB reset and clears it only together with the core side, during a core reset. What the core sees of the toggle
-   therefore changes only with a real access, and no write is repeated. A request that reached the core before the
-   reset is carried out once, and the first access after the reset waits until its response has come back.
+   The APB output registers are cleared from the first ``pclk`` edge, and the APB state machine from the third, through
+   its copy of the reset. Traffic and events go on. The ``pclk`` side keeps its request toggle through an APB reset and
+   clears it only together with the core side, during a core reset. What the core sees of the toggle therefore changes
+   only with a real access, and no write is repeated. A request that reached the core before the reset is carried out
+   once, and the first access after the reset waits until its response has come back.
 
 Both together
    As for ``rst_n``, with the APB side reset as well.

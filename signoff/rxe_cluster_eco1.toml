@@ -126,7 +126,7 @@ reason = "written on clk before the response toggle flips, and read on pclk only
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "outside pins, asserted asynchronously and released through the two-flop reset synchronizers of their own domains"
+reason = "outside pins, asserted asynchronously and released through the two-flop reset synchronizers of their own domains. Every flop that the asynchronous assertion reaches behind them is cleared by it. The APB access control and the engines hold flops that their reset does not clear, so they take a further two-flop copy that asserts on a clock edge. rst_n also gates s_axis_tready at the port, under a delay bound of its own"
 
 [[crossing]]
 scheme = "other"

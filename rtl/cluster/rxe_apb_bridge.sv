@@ -6,7 +6,7 @@ module rxe_apb_bridge (
   input  logic        pclk,
   // The APB reset as its synchronizer gives it, for the output registers, and its copy that
   // asserts on a pclk edge, for the access control. A presetn that falls between edges must
-  // not reach issue, the enable of the toggle and the 52 request flops that it does not clear.
+  // not reach issue, the enable of the toggle and the 51 request flops, which it does not clear.
   input  logic        apb_port_rst_n,
   input  logic        apb_rst_n,
   input  logic        core_active,
