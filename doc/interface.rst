@@ -159,20 +159,21 @@ beat with its last flag, slot and new-flow flag, so that a packet boundary is ne
 offset in the packet.
 
 ``s_axis_tready`` is low while ``rst_n`` is low (see `Resets`_), and otherwise falls only while the ingress buffer is
-full.
-``s_axis_engine_ready[k]`` is a register output. When it is set in a cycle, a beat for engine k transferred in that
-cycle is passed on without stalling the stream. A beat for an engine whose bit is clear is still accepted while
+full. ``s_axis_engine_ready[k]`` is a register output. When it is set in a cycle, a beat for engine k transferred in
+that cycle is passed on without stalling the stream. A beat for an engine whose bit is clear is still accepted while
 ``s_axis_tready`` is high, but it waits at the head of the ingress buffer until that engine has room, and every later
 beat waits behind it. All bits are clear while the core reset is asserted and until every engine has initialized its
-context memory (about 70 cycles after the reset ends). A halted engine's bit falls once its ingress buffer is full.
+context memory (about 70 cycles after the reset ends), and then all rise together. A halted engine's bit falls once its
+ingress buffer is full.
 
 Events
 ------
 
 An event is transferred when ``m_evt_valid`` and ``m_evt_ready`` are both high at a rising edge of ``clk``. The events of
 one engine leave in byte order. Events of different engines are served one per cycle, in the order given in
-`Order between engines`_. No event is ever dropped: an engine whose events wait stops scanning bytes, and its ingress
-bit falls once its input buffer fills.
+`Order between engines`_. No event is ever dropped. An engine stops selecting bytes while its result FIFO holds more
+than 10 events, so a FIFO whose events wait holds 11 to 16, and the engine's ingress bit falls once its input buffer
+fills.
 
 Event format
 ~~~~~~~~~~~~
@@ -224,9 +225,13 @@ A byte is ready when its beat has been transferred on ``s_axis`` and the engine 
 same engine's stream. Its event is transferred on ``m_evt`` at most 13 rising edges after the later of the edge that
 transferred its beat and the edge one cycle after its predecessor became ready. The 13 cycles are 3 for the ingress
 dispatch, 8 from the engine's input port to its event port, and 2 for the event slice and the output register. This
-holds while ``m_evt_ready`` is high and no other engine has an event waiting, with these exceptions, which add to it:
+holds while ``m_evt_ready`` is high, no other engine has an event waiting and no beat waits at the head of the ingress
+buffer for an engine without credit, with these exceptions, which add to it:
 
-- the first byte of a packet after a context swap from a packet of one or two bytes may wait up to 2 more cycles;
+- a packet may start up to 2 cycles late, so its first byte may wait up to 2 more cycles and the bytes after it shift
+  with it;
+- a beat without bytes (a zero-byte last beat or a malformed beat) takes one cycle, as a byte does, and a packet
+  without bytes may also start 2 cycles late;
 - the first byte after a halt, a reset or an engine's own result-FIFO stall is not bound.
 
 Order between engines
@@ -354,6 +359,11 @@ Address map
    * - 10 to 15
      - None: every access is refused
 
+Outside a reset an access ends after at most 5 wait states. The bridge issues the request at the edge that ends the
+setup phase, the request crosses into ``clk`` through two synchronizer flops, and the configuration bus and its target
+answer within about 15 ``clk`` cycles, under the 16 that fit in two ``pclk`` cycles. The response then crosses back
+through three synchronizer flops, so ``apb_pready`` is high in the sixth cycle of the access phase at the latest.
+
 A refused access ends with ``apb_pslverr`` high. A refused read returns 0. Only one APB access is in progress at a time,
 so two accesses never meet inside the cluster. A broadcast write is offered to all eight engines at once, each engine
 takes or refuses it by its own rules, and the access is refused when any engine refused it. The engines that took it
@@ -414,11 +424,12 @@ it. An engine whose halt has been asked for but has not yet taken effect is stil
 Halt
 ~~~~
 
-Writing 1 to ``CTRL[0]`` asks for a halt. The engine finishes the packet that it is scanning, including every byte of
-it that is still to arrive, writes the flow's context back, and only then sets ``STATUS[0]``. An engine that is between
-packets halts at once. While halted it scans nothing and its ingress buffer may fill. Writing 0 resumes it, and the next
-packet loads its context from the context memory as after any swap. Software stops sending an engine's flows before
-halting it, so in normal use the halt takes effect as soon as the current packet ends.
+Writing 1 to ``CTRL[0]`` asks for a halt. The engine finishes the packet that it is scanning, including every byte of it
+that is still to arrive, writes the flow's context back, and only then sets ``STATUS[0]``. An engine that is between
+packets halts at once, and ``STATUS[0]`` is set by the time the ``CTRL`` write that asks for the halt completes. Writing
+0 before the halt has taken effect withdraws the request. While halted it scans nothing and its ingress buffer may fill.
+Writing 0 resumes it, and the next packet loads its context from the context memory as after any swap. Software stops
+sending an engine's flows before halting it, so in normal use the halt takes effect as soon as the current packet ends.
 
 Cluster registers
 ~~~~~~~~~~~~~~~~~
@@ -443,7 +454,7 @@ Byte addresses. All counters are 32 bits and wrap. An increment and a clear in t
    * - 0x90008
      - ``STAT_CLEAR``
      - WO
-     - Writing 1 to bit 0 clears every counter below. Reads are refused.
+     - Writing 1 to bit 0 clears every register below, ``PEAK_OCCUPANCY`` included. Reads are refused.
    * - 0x90010
      - ``MALFORMED_BEATS``
      - RO

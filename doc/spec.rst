@@ -200,12 +200,13 @@ Result FIFO and stall
 ~~~~~~~~~~~~~~~~~~~~~
 
 The result FIFO holds 16 events of 61 bits. Its output register is written directly when the FIFO is empty, which saves
-the cycle through the FIFO. ``evt_ready`` from the slice allows one event in the next cycle, and ``evt_occupancy`` is a
-registered copy of the FIFO's fill level.
+the cycle through the FIFO. ``evt_ready`` from the slice allows one event in the next cycle, and ``evt_occupancy`` is
+the FIFO's fill register.
 
-Byte select stops while the result FIFO has fewer free entries than the bytes already between byte select and the FIFO
-write, since each of them can still make an event. The bytes in flight complete, and no event is ever dropped. During
-the stall the head macros are addressed from the state copy, which keeps the address latch on the live state.
+Byte select stops while the result FIFO holds more than 10 events, which leaves a free entry for each byte already
+between byte select and the FIFO write, since each of them can still make an event. The bytes in flight complete, and no
+event is ever dropped. During the stall the head macros are addressed from the state copy, which keeps the address latch
+on the live state.
 
 Configuration and table access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -338,7 +339,14 @@ clock edge that ends it.
      - B
 
 In cycle 2 the next state of a2 goes to a2's event and to the write-back register, and the macros take B's head state
-instead, so the step of b0 in cycle 3 reads B's row. Swaps of packets of three bytes or more cost no idle cycle.
+instead, so the step of b0 in cycle 3 reads B's row. The swap of a packet of three bytes or more costs no idle cycle
+when the next packet is already waiting.
+
+Three cases cost one cycle each. A packet after a one-byte packet on the same slot waits one cycle, because a packet is
+decided only after the previous packet's first byte is selected. A packet that needs a context read waits one cycle
+when it arrives in the cycle in which the write-back holds the context port, even after a packet of three bytes or
+more. Each beat without bytes (a zero-byte last beat, a packet of zero bytes or a malformed beat) takes one cycle, and
+a packet of zero bytes is a packet start like any other.
 
 Short packets
 ^^^^^^^^^^^^^
@@ -534,10 +542,10 @@ Cluster
 Ingress and dispatch
 ~~~~~~~~~~~~~~~~~~~~
 
-The ingress is a registered skid buffer of two entries, and ``s_axis_tready`` is a flop gated by ``rst_n``. At its output the
-``s_axis_tkeep`` check finds malformed beats (see Linhares-RXE interface, Ingress). Such a beat's bytes are dropped
-and counted, and the beat still goes on as a zero-byte beat with its last flag, slot and new-flow flag, so that the
-packet boundary is kept.
+The ingress is a registered skid buffer of two entries, and ``s_axis_tready`` is a flop gated by ``rst_n``. At its
+output the ``s_axis_tkeep`` check finds malformed beats (see Linhares-RXE interface, Ingress). Such a beat's bytes are
+dropped and counted, and the beat still goes on as a zero-byte beat with its last flag, slot and new-flow flag, so that
+the packet boundary is kept.
 
 Dispatch sends at most one beat per cycle to the engine named by ``s_axis_tuser[2:0]``, if that engine has a credit.
 The beat passes a register at the west end and one at mid-spine before the engine's input registers. Each engine has a
