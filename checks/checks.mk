@@ -21,7 +21,7 @@ CHECKS_ARGS = --out $(CHECKS_BUILD) --jobs $(CHECKS_JOBS) \
   --cluster-odb $(CHECKS_CLUSTER_ODB) --cluster-sdc $(CHECKS_CLUSTER_SDC)
 
 .PHONY: own-checks check-flat-timing check-insertion-delay check-slvt-share check-utilization-channels
-.PHONY: check-clock-slew check-eco-reserve
+.PHONY: check-clock-slew check-eco-reserve check-reset-cones
 
 # Every check runs, even after one has failed, and the last line counts them
 own-checks:
@@ -44,3 +44,8 @@ check-clock-slew:
 
 check-eco-reserve:
 	python3 checks/own_checks.py eco_reserve $(CHECKS_ARGS)
+
+# On the RTL, so it needs no database. RESET_CONES_SOURCES names another source tree, such as a revision's copy.
+RESET_CONES_SOURCES ?= .
+check-reset-cones:
+	cd $(RESET_CONES_SOURCES) && python3 $(CURDIR)/checks/reset_cones.py --out $(abspath $(CHECKS_BUILD))/reset_cones

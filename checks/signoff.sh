@@ -64,7 +64,7 @@ sign_off_group() {
 # Own checks of the base. The drop at the feed points reads the cluster's sign-off run, so it comes after it.
 base_checks() {
     local target
-    for target in own-checks scan-shift four-state-reset; do
+    for target in own-checks scan-shift four-state-reset check-reset-cones; do
         own_check "$target" "$target"
     done
 }
@@ -89,6 +89,9 @@ revision_checks() {
                   scan-shift four-state-reset-engine four-state-reset-cluster; do
         own_check "${revision}_$target" "$target" "${paths[@]}"
     done
+    make --no-print-directory "$revision-src" > "$logs/${revision}_src.log" 2>&1
+    own_check "${revision}_check-reset-cones" check-reset-cones CHECKS_BUILD="build/checks_$revision" \
+        RESET_CONES_SOURCES="build/$revision/src"
 }
 
 base_checks &
@@ -107,11 +110,13 @@ wait "$checks_base" "$checks_eco1" "$checks_eco2"
 # Summary in a fixed order
 status=0
 for name in rxe_engine rxe_cluster rxe_engine_eco1 rxe_cluster_eco1 rxe_engine_eco2 rxe_cluster_eco2 \
-            own-checks scan-shift four-state-reset check-feed-drop \
+            own-checks scan-shift four-state-reset check-reset-cones check-feed-drop \
             eco1_check-flat-timing eco1_check-insertion-delay eco1_check-slvt-share eco1_check-utilization-channels \
             eco1_check-clock-slew eco1_scan-shift eco1_four-state-reset-engine eco1_four-state-reset-cluster \
+            eco1_check-reset-cones \
             eco2_check-flat-timing eco2_check-insertion-delay eco2_check-slvt-share eco2_check-utilization-channels \
-            eco2_check-clock-slew eco2_scan-shift eco2_four-state-reset-engine eco2_four-state-reset-cluster; do
+            eco2_check-clock-slew eco2_scan-shift eco2_four-state-reset-engine eco2_four-state-reset-cluster \
+            eco2_check-reset-cones; do
     if [[ ! -f $results/$name ]]; then
         echo "$name: no result"
         status=1
