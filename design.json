@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=regs",
-      "+test=reset_core",
+      "+test=reset_core +reset_ingress",
       "+test=reset_apb",
       "+test=reset_both",
       "+test=swap +evt_stall=50",

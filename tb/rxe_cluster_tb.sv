@@ -19,6 +19,15 @@ module rxe_cluster_tb;
   localparam logic [31:0] ID_VALUE = 32'h5258_4531;
   localparam logic [19:0] ADDRESS_ID = 20'h90000;
   localparam logic [19:0] ADDRESS_CONFIG = 20'h90004;
+  localparam int HELD_ENGINE = 3;
+  localparam logic [5:0] HELD_SLOT = 6'd17;
+  localparam logic [7:0] HELD_MATCH = 8'h58;
+  localparam logic [7:0] HELD_OTHER = 8'h2e;
+  localparam int HELD_FIRST = 4;
+  localparam int HELD_SECOND = 13;
+  localparam int HELD_WAIT = 400;
+  localparam int HELD_CYCLES = 6000;
+  localparam int HALT_READS = 20;
 
   localparam int RANDOM_INGRESS = 0;
   localparam int RANDOM_READY = 1;
@@ -106,6 +115,7 @@ module rxe_cluster_tb;
   bit reset_sweep;
   bit print_figure;
   bit verbose;
+  bit reset_ingress;
 
   // Case data
   logic [159:0] script [SCRIPT_WORDS];
@@ -187,6 +197,16 @@ module rxe_cluster_tb;
   int apb_sequence;
   bit apb_abort;
 
+  // Beat held across a core reset by a source outside it
+  bit held_source;
+  bit held_offered;
+  int held_reset_edges;
+  bit held_first_edge_ready;
+  int held_taken;
+  bit held_taken_in_reset;
+  real held_taken_at;
+  int held_events;
+
   // Reporting
 
   function automatic void fail(string message);
@@ -254,6 +274,7 @@ module rxe_cluster_tb;
     if ($value$plusargs("reset_sweep=%d", value)) reset_sweep = value != 0;
     print_figure = test_name == "workload" || $test$plusargs("figure");
     verbose = $test$plusargs("verbose");
+    reset_ingress = $test$plusargs("reset_ingress");
     if (clk_period <= 0.0 || pclk_period <= 0.0) fail("clock periods must be positive");
     if (evt_stall < 0 || evt_stall > 95) fail("+evt_stall must be 0 to 95");
   endtask
@@ -291,7 +312,7 @@ module rxe_cluster_tb;
     end
     if (expected[count + 1] !== '1) fail($sformatf("%s holds more events than its count %0d", expect_file, count));
     for (int engine = 0; engine < ENGINES; engine++) expected_next[engine] = 0;
-    if (max_cycles == 0) max_cycles = cycle_budget(count);
+    if (max_cycles == 0) max_cycles = cycle_budget(count) + (reset_ingress ? HELD_CYCLES : 0);
     $display("%0d expected events, at most %0d cycles", count, max_cycles);
   endtask
 
@@ -354,6 +375,8 @@ module rxe_cluster_tb;
     apb_busy = 0;
     apb_sequence = 0;
     apb_abort = 0;
+    held_source = 0;
+    held_offered = 0;
     max_errors = 3;
     for (int engine = 0; engine < ENGINES; engine++) begin
       beats_sent[engine] = 0;
@@ -680,8 +703,12 @@ module rxe_cluster_tb;
         release_request = 0;
       end
       drive_event_ready();
-      if (!offer_valid && rst_n && !ingress_hold) choose_beat();
-      if (!offer_valid) drive_idle_ingress();
+      if (held_source) begin
+        if (!held_offered) drive_idle_ingress();
+      end else begin
+        if (!offer_valid && rst_n && !ingress_hold) choose_beat();
+        if (!offer_valid) drive_idle_ingress();
+      end
     end
   end
 
@@ -713,7 +740,7 @@ module rxe_cluster_tb;
       if (checks_armed && rst_n && m_evt_valid === 1'b1 && $isunknown(m_evt_data)) fail("unknown value on m_evt_data");
 
       // Ingress transfer
-      transfer = rst_n && s_axis_tvalid && s_axis_tready === 1'b1;
+      transfer = rst_n && !held_source && s_axis_tvalid && s_axis_tready === 1'b1;
       all_hold = rst_n;
       for (int engine = 0; engine < ENGINES; engine++)
         if (beat_queue[engine].size() == 0 || warm_count[engine] < warm_beats) all_hold = 0;
@@ -747,14 +774,15 @@ module rxe_cluster_tb;
           stream_grace = 4;
         end
       if (stream_grace > 0) stream_grace--;
-      if (rst_n && core_release_edges > 8 && stream_grace == 0 && !any_blind_waiting() && s_axis_tready !== 1'b1)
+      if (rst_n && !held_source && core_release_edges > 8 && stream_grace == 0 && !any_blind_waiting() &&
+          s_axis_tready !== 1'b1)
         fail("s_axis_tready low although every beat followed s_axis_engine_ready");
 
       // Events
       if (rst_n && evt_hold_valid && (m_evt_valid !== 1'b1 || m_evt_data !== evt_hold_data))
         fail($sformatf("m_evt changed while valid and not ready: was %s, now valid %b data %016h",
                        event_text(evt_hold_data), m_evt_valid, m_evt_data));
-      if (rst_n && m_evt_valid === 1'b1 && m_evt_ready) receive_event(m_evt_data, cycle);
+      if (rst_n && !held_source && m_evt_valid === 1'b1 && m_evt_ready) receive_event(m_evt_data, cycle);
       evt_hold_valid = rst_n && m_evt_valid === 1'b1 && !m_evt_ready;
       evt_hold_data = m_evt_data;
 
@@ -1097,6 +1125,162 @@ module rxe_cluster_tb;
     end
   endtask
 
+  // Beat held across a core reset
+
+  function automatic logic [127:0] held_data();
+    logic [127:0] data;
+    for (int i = 0; i < 16; i++) data[8 * i +: 8] = (i == HELD_FIRST || i == HELD_SECOND) ? HELD_MATCH : HELD_OTHER;
+    return data;
+  endfunction
+
+  // The beat is the first packet after the reset, so both events carry packet 0
+  function automatic logic [63:0] held_event(int offset);
+    return {3'(HELD_ENGINE), 1'b1, 1'b0, HELD_SLOT, 8'h00, 6'd0, HELD_MATCH, 16'(offset), 15'd0};
+  endfunction
+
+  always @(posedge clk) begin
+    if (clocks_running && held_source) begin
+      if (!rst_n) begin
+        held_reset_edges++;
+        if (s_axis_tready !== 1'b0 && held_reset_edges == 1) held_first_edge_ready = 1;
+        else if (s_axis_tready !== 1'b0)
+          fail($sformatf("s_axis_tready %b at clk edge %0d of the core reset", s_axis_tready, held_reset_edges));
+      end
+
+      if (held_offered && s_axis_tvalid && s_axis_tready === 1'b1) begin
+        held_taken++;
+        held_taken_in_reset = !rst_n;
+        held_taken_at = $realtime;
+        held_offered = 0;
+        if (s_axis_tdata !== held_data() || s_axis_tkeep !== 16'hffff || s_axis_tlast !== 1'b1 ||
+            s_axis_tuser !== {1'b1, HELD_SLOT, 3'(HELD_ENGINE)})
+          fail("the held beat changed while it was offered");
+      end
+
+      if (rst_n && m_evt_valid === 1'b1 && m_evt_ready) begin
+        if (held_events >= 2) fail($sformatf("extra event after the held beat's two: %s", event_text(m_evt_data)));
+        else if (m_evt_data !== held_event(held_events == 0 ? HELD_FIRST : HELD_SECOND))
+          fail($sformatf("held beat's event %0d differs\n  expected %s\n  seen     %s", held_events,
+                         event_text(held_event(held_events == 0 ? HELD_FIRST : HELD_SECOND)), event_text(m_evt_data)));
+        held_events++;
+        progress();
+      end
+    end
+  end
+
+  function automatic logic [19:0] engine_word(int engine, logic [13:0] word);
+    return {engine[3:0], word, 2'b00};
+  endfunction
+
+  task automatic wait_held_engine_ready();
+    int cycles;
+    cycles = 0;
+    while (s_axis_engine_ready[HELD_ENGINE] !== 1'b1 || s_axis_tready !== 1'b1) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles > HELD_WAIT) begin
+        fail($sformatf("engine %0d not ready for the held beat %0d cycles after the core reset", HELD_ENGINE, HELD_WAIT));
+        return;
+      end
+    end
+  endtask
+
+  // The source offers its beat 1 ps after a clk edge and keeps it until a transfer, and rst_n falls `offset` ns after
+  // that edge. The simulation has no gate delays, so the beat must stay with the source at every offset.
+  task automatic held_beat_reset(real offset);
+    real released_at;
+    int cycles;
+
+    wait_held_engine_ready();
+    @(posedge clk);
+    #(0.001);
+    held_reset_edges = 0;
+    held_first_edge_ready = 0;
+    held_taken = 0;
+    held_taken_in_reset = 0;
+    held_events = 0;
+    s_axis_tvalid = 1;
+    s_axis_tdata = held_data();
+    s_axis_tkeep = 16'hffff;
+    s_axis_tlast = 1;
+    s_axis_tuser = {1'b1, HELD_SLOT, 3'(HELD_ENGINE)};
+    held_offered = 1;
+    if (offset > 0.001) #(offset - 0.001);
+    if (s_axis_tready !== 1'b1) fail("s_axis_tready low before the core reset, so the held beat tests nothing");
+
+    assert_resets(1, 0);
+    #(real'(RESET_MIN_PCLK) * pclk_period);
+    release_resets(1, 0, 0);
+    released_at = $realtime;
+
+    cycles = 0;
+    while (held_events < 2 && !held_taken_in_reset && cycles < HELD_WAIT) begin
+      @(negedge clk);
+      cycles++;
+    end
+    repeat (20) @(negedge clk);
+
+    if (held_first_edge_ready)
+      fail($sformatf("s_axis_tready not low at the first clk edge after rst_n fell %0.3f ns after an edge%s", offset,
+                     held_taken_in_reset ? ", so the beat was taken in the reset and lost" : ""));
+    else if (held_taken_in_reset && held_events != 0)
+      fail($sformatf("the beat taken at the first clk edge of the core reset made %0d events", held_events));
+    else if (!held_taken_in_reset && held_taken != 1)
+      fail($sformatf("held beat not transferred within %0d cycles after the core reset", HELD_WAIT));
+    else if (!held_taken_in_reset && held_events != 2)
+      fail($sformatf("held beat made %0d events, expected 2", held_events));
+    else if (!held_taken_in_reset)
+      $display("reset_ingress: rst_n fell %0.3f ns after an edge, beat kept, taken %0d cycles after the release, 2 events",
+               offset, int'($floor((held_taken_at - released_at) / clk_period)) + 1);
+    else
+      $display("reset_ingress: rst_n fell %0.3f ns after an edge, beat taken at the first edge and lost", offset);
+    progress();
+  endtask
+
+  // Only the head table is used, which the core reset keeps, so nothing is written again after each reset. The tail
+  // registers that the reset clears stay zero.
+  task automatic reset_ingress_run();
+    logic [31:0] rdata;
+    logic error;
+    bit aborted;
+    int edges;
+    int reads;
+    real offsets [$];
+
+    ingress_hold = 1;
+    wait_ingress_idle();
+    held_source = 1;
+    held_offered = 0;
+
+    // A core reset first, so the engine is between packets whatever the script left
+    assert_resets(1, 0);
+    #(real'(RESET_MIN_PCLK) * pclk_period);
+    release_resets(1, 0, 0);
+    wait_held_engine_ready();
+
+    // Halt, then every byte of the beat stays in head state 0 and the match byte matches
+    apb_checked(1, control_address(HELD_ENGINE), 32'h1, '0, 0, 0, rdata);
+    reads = 0;
+    do begin
+      apb_transfer(0, engine_word(HELD_ENGINE, 14'h0001), next_random(RANDOM_APB), 0, rdata, error, aborted, edges);
+      reads++;
+    end while (rdata[0] !== 1'b1 && error === 1'b0 && !aborted && reads < HALT_READS);
+    if (rdata[0] !== 1'b1 || error !== 1'b0)
+      fail($sformatf("engine %0d not halted for the held beat's tables after %0d STATUS reads", HELD_ENGINE, reads));
+    apb_checked(1, engine_word(HELD_ENGINE, 14'h0400 + 14'(HELD_OTHER)), 32'h0000_000e, '0, 0, 0, rdata);
+    apb_checked(1, engine_word(HELD_ENGINE, 14'h0400 + 14'(HELD_MATCH)), 32'h0000_000f, '0, 0, 0, rdata);
+    apb_checked(1, engine_word(HELD_ENGINE, 14'h1000 + 14'd14), 32'h0000_0000, '0, 0, 0, rdata);
+    apb_checked(1, engine_word(HELD_ENGINE, 14'h1000 + 14'd15), 32'h0000_0100, '0, 0, 0, rdata);
+    apb_checked(1, control_address(HELD_ENGINE), 32'h0, '0, 0, 0, rdata);
+
+    offsets = '{0.001, 0.2 * clk_period, 0.4 * clk_period, 0.48 * clk_period, clk_period - 0.001};
+    foreach (offsets[i]) begin
+      if (finishing) break;
+      held_beat_reset(offsets[i]);
+    end
+    held_source = 0;
+  endtask
+
   task automatic initial_reset();
     rst_n = 0;
     presetn = 0;
@@ -1216,6 +1400,7 @@ module rxe_cluster_tb;
       clocks_running = 1;
       initial_reset();
       run_script();
+      if (reset_ingress && !finishing) reset_ingress_run();
       finish_run();
     end
   end

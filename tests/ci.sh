@@ -25,6 +25,8 @@ rm -f "$logs"/*.result
 step cases python3 model/gen_cases.py --check
 step bumps make --no-print-directory cluster-bumps-check
 step pytest python3 -m pytest -q model tests
+step reset-spread make --no-print-directory reset-spread
+step reset-cones make --no-print-directory check-reset-cones
 
 # Testbench and mutants at both levels, beside the flows
 (
@@ -46,8 +48,8 @@ wait "$bench_jobs"
 
 passed=0
 failed=0
-for name in cases bumps pytest bench-cluster bench-engine engine-place early-engine placed-engine cluster-place early-cluster \
-        placed-cluster floorplan; do
+for name in cases bumps pytest reset-spread reset-cones bench-cluster bench-engine engine-place early-engine placed-engine \
+        cluster-place early-cluster placed-cluster floorplan; do
     echo "=== $name"
     if [ -f "$logs/$name.log" ]; then
         tail -n 25 "$logs/$name.log"
