@@ -100,7 +100,8 @@ Resets
 
 Both resets are active low, assert asynchronously and are released through two-flop synchronizers at the west end. The
 outcome of each reset at the ports is given in Linhares-RXE interface (Resets). Both clocks must run while a reset is
-asserted.
+asserted. ``rst_n`` also gates ``s_axis_tready`` at the port. The cluster SDC bounds that path to 250 ps inside the
+cluster (750 ps less the port's 500 ps output budget).
 
 .. list-table::
    :header-rows: 1

@@ -162,9 +162,9 @@ offset in the packet.
 full. ``s_axis_engine_ready[k]`` is a register output. When it is set in a cycle, a beat for engine k transferred in
 that cycle is passed on without stalling the stream. A beat for an engine whose bit is clear is still accepted while
 ``s_axis_tready`` is high, but it waits at the head of the ingress buffer until that engine has room, and every later
-beat waits behind it. All bits are clear while the core reset is asserted and until every engine has initialized its
-context memory (about 70 cycles after the reset ends), and then all rise together. A halted engine's bit falls once its
-ingress buffer is full.
+beat waits behind it. All bits are clear from the first ``clk`` edge of a core reset until every engine has initialized
+its context memory (about 70 cycles after the reset ends), and then all rise together. A halted engine's bit falls once
+its ingress buffer is full.
 
 Events
 ------
