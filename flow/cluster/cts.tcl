@@ -245,6 +245,40 @@ if {[llength $pulled_drivers]} {
 # moved to the end: the last flop that is none was once a head_beat register at the west end, 500 um from the port.
 source [file join [file dirname [info script]] .. scripts scan_leaves.tcl]
 source [file join [file dirname [info script]] scan_order.tcl]
+
+# The pin that carries a chain's end to its scan_out port, for the restitch to move
+# Placement's repeaters can serve a flop's logic loads and the port at once: the pclk chain ended on request_write,
+# whose three BUFx6f also fed the configuration bus, and moving the first of them put request_toggle on bus_write.
+# So we follow the repeaters toward the port and take the first pin behind which the port is the only load.
+proc scan_port_feed {net scan_out_port} {
+  while {1} {
+    foreach term [$net getBTerms] {
+      if {[$term getName] eq $scan_out_port} {
+        return $term
+      }
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set loads [scan_loads [[$inst findITerm Y] getNet]]
+      if {[lsearch -exact [lmap load $loads {expr {[is_port $load] ? [$load getName] : ""}}] $scan_out_port] < 0} {
+        continue
+      }
+      if {[llength $loads] == 1} {
+        return $iterm
+      }
+      set next [[$inst findITerm Y] getNet]
+      break
+    }
+    if {$next eq ""} {
+      error "scan_port_feed: [$net getName] does not reach $scan_out_port"
+    }
+    set net $next
+  }
+}
 set chain_ports {}
 foreach chain {32 33 34 35} {
     lappend chain_ports scan_in\[$chain\] scan_out\[$chain\]
