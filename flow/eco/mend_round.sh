@@ -49,9 +49,12 @@ if [[ ! -s $violations ]]; then
     echo "mend: the routing check failed without markers in $violations" >&2
     exit 1
 fi
-sed -nE 's/^[^:]+: (.+) at [-0-9.]+ [-0-9.]+ um$/\1/p' "$violations" | sed 's/ and /\n/g' | sort -u > "$out/mend/nets.txt"
-if [[ $(wc -l < "$out/mend/nets.txt") -ne $(sed -nE 's/^[^:]+: (.+) at .*/\1/p' "$violations" | sed 's/ and /\n/g' | sort -u | wc -l) \
-      || ! -s $out/mend/nets.txt ]]; then
+# A marker names two nets, or a net and a cell ("inst:NAME"), whose pins stay where they are, so only the net is
+# routed again
+sed -nE 's/^[^:]+: (.+) at [-0-9.]+ [-0-9.]+ um$/\1/p' "$violations" | sed 's/ and /\n/g' | sort -u \
+    | grep -v '^inst:' > "$out/mend/nets.txt" || true
+if [[ $(wc -l < "$out/mend/nets.txt") -ne $(sed -nE 's/^[^:]+: (.+) at .*/\1/p' "$violations" | sed 's/ and /\n/g' | sort -u \
+      | grep -vc '^inst:') || ! -s $out/mend/nets.txt ]]; then
     echo "mend: unread lines in $violations" >&2
     exit 1
 fi
