@@ -2,7 +2,62 @@ Closure record
 ==============
 
 This record gives, for the base and each revision, the verdict of each level, the commit that built it, what each
-change cost, and what failed or went unchecked. The verdicts are those of one ``make signoff`` with
+change cost, and what failed or went unchecked.
+
+Layout run of abd8422
+---------------------
+
+The top's RTL changed after release 1.1 (record "Reset assertion at the top"), and every level was laid out again from
+an empty build folder on 27 December 2026 with the flow of commit abd8422. The engine came from ``make engine-final``
+(16:04 to 16:48 UTC, started at commit a90383a, whose engine inputs are those of abd8422), the cluster and both
+revisions from ``make handoff eco1-cluster-gds`` at abd8422 (20:03 UTC on), and the sign-off runs and own checks from
+the commands of ``checks/signoff.sh``, each started by hand once its inputs were rebuilt. The first two cluster layouts
+of this session were dropped: the first had a scan restitch that rewired ``bus_write`` and the second stopped in its
+mend round (records "Reset assertion at the top" and the commits 45c3fab and abd8422). Change order 2's top stage was
+still routing its patch on the new base when the run was stopped, so that revision's top was not rebuilt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 22 54
+
+   * - Revision
+     - Level
+     - Verdict
+     - What stays open
+   * - base
+     - engine
+     - SIGNOFF PASS (28 pass)
+     - Setup +16.7 ps at SS, hold +2.1 ps at FF, 31.6 mW, drop 0.71%, as in release 1.1.
+   * - base
+     - cluster
+     - CLUSTER_ROW_VERDICT
+     - CLUSTER_ROW_TEXT
+   * - ECO 1
+     - engine
+     - SIGNOFF PASS (29 pass)
+     - Rebuilt by make, since its mend round's script changed.
+   * - ECO 1
+     - cluster
+     - ECO1_ROW_VERDICT
+     - ECO1_ROW_TEXT
+   * - ECO 2
+     - engine
+     - SIGNOFF PASS (29 pass)
+     - The engine of ECO 1, judged with the revision's sources.
+   * - ECO 2
+     - cluster
+     - not run
+     - The stage's patch round was still in detailed routing on the new base when the run was stopped. Its last
+       verdict, SIGNOFF OPEN on the top before the mend, is in the release 1.1 table below.
+
+.. image:: images/cluster_release.png
+
+The cluster's final layout in this run (``flow/cluster/picture.py`` on its final DEF; engines as their abstracts).
+
+Release 1.1 (commit 97c6d6b)
+----------------------------
+
+The verdicts are those of one ``make signoff`` with
 ``SIGNOFF_RECORD=1`` on a clean checkout of commit 97c6d6b (release 1.1) with an empty build folder (27 December 2026,
 02:35 to 08:33 UTC, with no step outside make), which built every level of the base and both revisions to GDS and ran
 the sign-off command at every level and the own checks (figures in ``runs/signoff.csv``). Timing that touches the
@@ -102,14 +157,11 @@ while any level is not SIGNOFF PASS):
    eco2_four-state-reset-engine: passed
    eco2_four-state-reset-cluster: passed
 
-.. image:: images/cluster_release.png
-
-The cluster's final layout in this run (``flow/cluster/picture.py`` on its final DEF; engines as their abstracts).
-The trunk stays on M6 and M7: the final stage's layer check reads at most 2.4 um of trunk wire off those layers away
-from the nets' pins (``clknet_clk_trunk_east``).
+In release 1.1 the trunk stayed on M6 and M7: the final stage's layer check read at most 2.4 um of trunk wire off
+those layers away from the nets' pins (``clknet_clk_trunk_east``).
 
 Clock window
-------------
+~~~~~~~~~~~~
 
 The final stage's clock report (extracted, engines as their timing views) puts ``clk`` at the engines' clock pins
 225.0 to 228.8 ps after the cluster pin at SS (middle of early and late; budget 245 ps) and the top's registers at
@@ -117,8 +169,8 @@ The final stage's clock report (extracted, engines as their timing views) puts `
 derate, the own check reads the latest register at 582.3 ps (limit 595) and the window at 495.9 to 582.3 ps (skew 86.4 ps,
 limit 100).
 
-What stays open
----------------
+What stayed open
+~~~~~~~~~~~~~~~~
 
 - The drop run's model of the engines (``tool:`` rows of the base and both revisions' tops); the own check
   ``feed_drop`` stands in (0.97% VDD and 1.71% VSS at the worst feed point).

@@ -341,6 +341,37 @@ SRAMs' typical-only view with a 10% derate, so its slacks are estimates.
      - window 495.9 to 582.3 ps (skew 86.4 ps), both met; arbiter reserve +38.2 ps; ECO 2 window end 595.6 ps
      - `Closure record <closure.rst>`_
 
+   * - reset mend, first layout (flow of e43d940): the clock tree stage's scan restitch rewired bus_write
+     - cluster
+     - final database, sign-off preview
+     - +1.2 (final stage's own reading)
+     - 0
+     - +5.2
+     - 0
+     - equivalence, crossings and gate-level simulation fail on u_config_bus.bus_write; dropped
+     - 4 flops added by the mend
+     - `Reset assertion at the top <reset_assertion.rst>`_
+   * - reset mend, second layout (commit 45c3fab): restitch moves only the port's pin
+     - cluster
+     - final stage, stopped in its mend round
+     - -3.4 (final stage's own reading)
+     - \-
+     - +5.1
+     - 0
+     - 4 end-of-line markers between a cell and net6035; the mend round took the cell for a net
+     - \-
+     - `Reset assertion at the top <reset_assertion.rst>`_
+   * - layout run of abd8422: every level from an empty build folder, sign-off of the base, ECO 1 and both revisions' engines
+     - engine, cluster, ECO 1
+     - final database, sign-off
+     - engine +16.7; cluster +15.2 (func), +98.3 (test modes); flat +1.6
+     - 0
+     - engine +2.1; cluster -1.7 (12 s_axis input endpoints); flat +2.1
+     - 0
+     - 0 router markers; engines SIGNOFF PASS; cluster not signed off (hold, drop run's tool row)
+     - change order 2's top not rebuilt
+     - `Closure record <closure.rst>`_
+
 Other records: `Engine size against the tail state count <engine_tail_states.rst>`_,
 `Testbench, mutants and coverage <bench.rst>`_, `Sign-off on the placed databases <cluster_signoff_placed.rst>`_ and
 `Engine sign-off on the final database <engine_signoff.rst>`_.

@@ -53,7 +53,7 @@ rxe_engine,excepted_endpoints,0
 rxe_engine,exceptions,1
 rxe_engine,hold_slack_ns,0.00207
 rxe_engine,period_ns,1.25
-rxe_engine,power_mw,31.6039
+rxe_engine,power_mw,31.6049
 rxe_engine,setup_slack_ns,0.016737
 rxe_engine,synth_cells,26014
 rxe_engine,timed_endpoints,33309
@@ -67,7 +67,7 @@ rxe_engine-eco1,excepted_endpoints,0
 rxe_engine-eco1,exceptions,1
 rxe_engine-eco1,hold_slack_ns,0.002492
 rxe_engine-eco1,period_ns,1.25
-rxe_engine-eco1,power_mw,31.6072
+rxe_engine-eco1,power_mw,31.6082
 rxe_engine-eco1,setup_slack_ns,0.017094
 rxe_engine-eco1,synth_cells,25890
 rxe_engine-eco1,timed_endpoints,33333
@@ -81,7 +81,7 @@ rxe_engine-eco2,excepted_endpoints,0
 rxe_engine-eco2,exceptions,1
 rxe_engine-eco2,hold_slack_ns,0.002492
 rxe_engine-eco2,period_ns,1.25
-rxe_engine-eco2,power_mw,31.6072
+rxe_engine-eco2,power_mw,31.6082
 rxe_engine-eco2,setup_slack_ns,0.017094
 rxe_engine-eco2,synth_cells,25890
 rxe_engine-eco2,timed_endpoints,33333

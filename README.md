@@ -14,67 +14,60 @@ The specification is in `doc/spec.rst`, the ports and registers in `doc/interfac
 
 ## Status
 
-Release 1.1 is commit 97c6d6b. Its figures below come from one `make signoff` (with `SIGNOFF_RECORD=1`) on a clean
-checkout of that commit with an empty build folder, on 27 December 2026 from 02:35 to 08:33 UTC, with no step
-outside make. It built every level of the base and both revisions to GDS and their hand-off views, then ran the
-sign-off command at every level and the project's own checks; `runs/signoff.csv` holds the figures that it recorded,
-and the record "Closure record" in `runs/` gives each level's verdict. The SRAMs have a typical-only timing view, so
-every timing figure that touches them is an estimate. No level of the cluster reads SIGNOFF PASS: the open and failed
-items are listed below and in `signoff/pending`. Release 1.0 (commit b6d67fd) had the clock trunk on LVT and missed
-the clock window's end at 620.3 ps; the run table keeps its figures.
+The top's RTL changed after release 1.1: the APB access control and the engines take their reset through a copy that
+asserts on a clock edge, and the `rst_n` pin gates `s_axis_tready` (record "Reset assertion at the top"). Every level
+was laid out again from an empty build folder on 27 December 2026 with the flow of commit abd8422, and the figures
+below come from that layout run: `make engine-final` from 16:04 UTC (started at commit a90383a, whose engine inputs
+are those of abd8422, so make's content stamps found nothing to redo later), then `make handoff eco1-cluster-gds` at
+abd8422, and the sign-off runs and own checks of `checks/signoff.sh`, each started by hand with the same commands as
+soon as its inputs were rebuilt, from 20:03 UTC. It is not a release run: `make signoff` was not run from start to end,
+and change order 2's top stage was still routing its patch on the new base when the run stopped, so that revision's top
+was neither rebuilt nor signed off. The SRAMs have a typical-only timing view, so every timing figure that touches them
+is an estimate. `runs/signoff.csv` holds the figures that the sign-off runs recorded.
 - Engine (`rxe_engine`): SIGNOFF PASS with 28 checks; setup +16.7 ps at SS, hold +2.1 ps at FF, 0 router markers, DRC
-  and LVS clean, 31.6 mW, drop 0.71%. Its final database is byte for byte that of release 1.0.
-- Cluster (`rxe_cluster`): SIGNOFF OPEN with 28 checks passing; the one open item is the drop run, a `tool:`
-  row in `signoff/pending` (tried again with signoff 1.6d in this run): it ties each engine's whole current to the
-  straps at the engine's centre line and reads 3.95% VDD and 3.61% VSS, while `make check-feed-drop` on the same run,
-  with the
-  engines' current spread over their straps, reads 0.97% VDD and 1.71% VSS at the worst feed point, within the top's
-  2%. Setup
-  +19.0 ps in func and +101.5 ps in the test modes at SS, hold +3.8 ps at FF, 0 router
-  markers; DRC, LVS, equivalence, gate-level simulation and power (256.2 mW) pass. The clock trunk's twelve
-  cells are SLVT, the engines' views give their input checks as tables over the input transition, and the top's
-  port budgets count from the mean over all the cluster's registers.
-- Change order 1 at the engine (`make eco1-engine`, 175 cells added of 300): SIGNOFF PASS with 29 checks. At the top
-  (the base top with the revised engine in its stream and views, 0 cells changed): SIGNOFF OPEN with 28
-  checks passing; open are the drop run and the frozen check, which cannot judge the top's database against its own
-  byte copy (both `tool:` rows, tried again in this run; `checks/eco_cells.py` reads 0 cells changed at the top).
-- Change order 2 at the engine (the same layout as change order 1, judged with the revision's sources): SIGNOFF PASS
-  with 29 checks. At the top (`make eco2-cluster`): 115 cells added, 120 resized and 66 moved (235 counted against the
-  400): SIGNOFF OPEN with 27 checks passing. Routing (0 markers), DRC, LVS, equivalence and the frozen check pass.
-  Open: setup -143.2 ps at SS on the grant paths (55 endpoints, `urgent[6]` to `m_evt_data[32]`), 32 pins over the 320
-  ps transition limit at SS (8 at TT and FF, worst 503.7 ps at `eco2_cell73/B`), and the drop run's `tool:` row. Four
-  patch structures have left the grant paths 108 to 269 ps short, since the selection and the copied cones add more
-  delay than the 38.2 ps that this base keeps of the arbiter's 100 ps reserve.
-- Own checks, base: flat timing passes in every mode at SS and FF (setup +9.8 ps in func, +92.3 ps in capture,
-  +102.4 ps in shift; hold +2.1 ps), the clock window passes (582.3 ps against 595, skew 86.4 ps from 495.9 ps,
-  limit 100; each engine 75.8 ps against 80), SLVT share (12 cells at the top) and utilization pass, scan shift
-  through 4 and 36 chains and the four-state reset at both levels pass, the feed-point drop passes; the clock-path
-  slew check is not applicable (the SDC sets no clock-path transition limit). One fails: the arbiter's ECO reserve,
-  +38.2 ps against 100 ps (four attempts in `signoff/pending`; the best, +76.2 ps, was release 1.0's). Change order
-  1: flat timing (+10.5 ps, hold +2.4 ps), the window (582.3 ps, skew 86.2 ps), SLVT, utilization, scan shift and both
-  four-state resets pass. Change order 2: flat setup fails with the grant paths (-143.2 ps in func; hold +2.5 ps), and
-  the window's end reads 595.6 ps against 595 ps (skew 80.0 ps), 13.3 ps over the base's with the trunk's wires
-  unchanged (see `signoff/pending`); SLVT, utilization, scan shift through 4 and 36 chains and both four-state resets
-  pass.
-- CI (`.ci/run` on a clean clone, empty HOME) passed 12 of 12 on commit 97c6d6b; the later commits change only
-  documents, the pending list and the recorded figures.
+  and LVS clean, 31.6 mW, drop 0.71%, the same figures as release 1.1.
+- Cluster (`rxe_cluster`): not signed off. Setup +15.2 ps in func and +98.3 ps in the test modes at SS; hold
+  misses by 1.7 ps at FF on 12 of 8,494 endpoints, every one an `s_axis` input into the ingress skid or head registers
+  (`s_axis_tuser[7]` to `u_ingress.skid_beat[152]`, -9.2 ps in all), a new row in `signoff/pending`. The drop run stays
+  a `tool:` row (tried again: 3.95% VDD and 3.61% VSS). Equivalence against synthesis and RTL, crossings, routing (0
+  markers), LVS, power, the bench on RTL and gate-level simulation (24 of 24) pass. Its DRC run was still going at the landing.
+- Change order 1: the engine (`make eco1-engine`, 175 cells added of 300) signs off with SIGNOFF PASS and 29 checks.
+  The top (the base top with the revised engine in its stream and views) reads the same as the base in every check that had finished at the landing (setup, hold -1.7
+  ps, equivalence, crossings, routing, LVS, bench, gate-level simulation); its frozen check stays a `tool:` row, since
+  its database is a byte copy of the base's.
+- Change order 2: the engine (the layout of change order 1, judged with the revision's sources) signs off with SIGNOFF
+  PASS and 29 checks. The top (`make eco2-cluster`) was not rebuilt on the mended base before the run stopped. Its last
+  figures are release 1.1's, on the top before the mend: setup -143.2 ps on the grant paths, 32 pins over the 320 ps
+  transition limit and the drop run's `tool:` row, all in `signoff/pending`.
+- Own checks: at the base, flat timing passes in every mode at SS and FF (setup +1.6 ps in func, +84.7 ps in
+  capture, +95.3 ps in shift; hold +2.1 ps), the clock window passes (579.4 ps against 595, skew 79.9 ps from 499.5
+  ps, limit 100; each engine 75.8 ps against 80), SLVT share and utilization pass, and the clock-path slew check is not
+  applicable (the SDC sets no clock-path transition limit). Scan shift, both four-state resets, the ECO reserve and the
+  feed-point drop were still running or not yet started at the landing. Change order 1: flat timing, the window, SLVT
+  and utilization pass.
+- The reset checks: `make reset-spread` and the cluster bench's `reset_core +reset_ingress` fail on the RTL before the
+  mend and pass on it; `make check-reset-cones` fails on that RTL on the 52 flops of the APB request and passes on this
+  one (70 register groups reached, every one cleared by its reset or allowed with a reason).
+- CI (`.ci/run` on a clean clone, empty HOME) passed 14 of 14 on commit e43d940, which holds the mend, its tests and
+  checks; the later commits change the cluster flow after placement, the mend round and documents.
+- The measured figures in `doc/integration.rst` are still release 1.1's, on the top before the mend.
 
-| target | specification | measured (release run of 97c6d6b) | state |
+| target | specification | measured (layout run of abd8422; where marked, release 1.1 of 97c6d6b) | state |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1,250 ps | engine +16.7 ps; cluster +19.0 ps (func), +101.5 ps in the test modes; flat +9.8 ps | met |
-| hold at FF, every mode | met | engine +2.1 ps; cluster +3.8 ps; flat +2.1 ps | met (estimate) |
-| insertion, cluster pin to flop / inside an engine | 595 ps / 350 ps | 582.3 ps (flat, own check) / 318.5 ps | met |
-| skew per engine / across the cluster | 80 ps / 100 ps | 75.6 ps with the SRAM pins (75.8 ps in place) / 86.4 ps (495.9 to 582.3 ps) | met |
-| engine clock entry from the cluster pin | 245 ps | 225.0 to 228.8 ps at the engines' clock pins (final stage's clock report, middle of early and late) | met |
+| core clock, setup at SS with 5% OCV | 1,250 ps | engine +16.7 ps; cluster +15.2 ps (func), +98.3 ps in the test modes; flat +1.6 ps | met |
+| hold at FF, every mode | met | engine +2.1 ps; cluster -1.7 ps on 12 `s_axis` input endpoints; flat +2.1 ps | met at the engine, open at the cluster |
+| insertion, cluster pin to flop / inside an engine | 595 ps / 350 ps | 579.4 ps (flat, own check) / 318.5 ps | met |
+| skew per engine / across the cluster | 80 ps / 100 ps | 75.6 ps with the SRAM pins (75.8 ps in place) / 79.9 ps (499.5 to 579.4 ps) | met |
+| engine clock entry from the cluster pin | 245 ps | release 1.1: 225.0 to 228.8 ps at the engines' clock pins (final stage's clock report, middle of early and late); not read in this run | met in release 1.1 |
 | SLVT share | at most 25% | 2 cells in the engine, the trunk's 12 at the top (0.1%) | met |
-| static IR drop per rail | 1% engine, 2% top | engine 0.71%; top 3.95% VDD and 3.61% VSS as the drop run models the engines, 0.97% VDD and 1.71% VSS at the feed points with their current spread (own check) | met at the engine, open at the top (tool) |
-| transition | 320 ps | both levels of the base met (change order 2's top: 32 pins at SS, worst 503.7 ps) | met at the base |
-| DRC, LVS, routing | clean | every level and revision clean, 0 router markers | met |
+| static IR drop per rail | 1% engine, 2% top | engine 0.71%; top 3.95% VDD and 3.61% VSS as the drop run models the engines; the feed-point own check (release 1.1: 0.97% VDD and 1.71% VSS) was not run on this layout before the landing | met at the engine, open at the top (tool) |
+| transition | 320 ps | both levels of the base met (change order 2's top, release 1.1: 32 pins at SS, worst 503.7 ps) | met at the base |
+| DRC, LVS, routing | clean | engine and change order 1's engine DRC and LVS clean; cluster 0 router markers and LVS clean, its DRC run still going at the landing (release 1.1: clean) | met at the engines, open at the cluster |
 | throughput | 7.84 bytes/cycle | 7.99 | met in RTL simulation |
 | scan shift, four-state reset | every chain, no unknown control output | engine 4 chains, cluster 36 chains, both resets pass at both levels | met |
 | mutants, both levels | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | met |
 | coverage, lines and branches | 90% | 99.5% and 99.5% (engine), 99.7% and 99.4% (cluster) | met |
-| ECO reserve | 100 ps, 10% free sites, leaf room | engine counters +201.1 ps, 64.5% free, room; cluster arbiter +38.2 ps, 69.3% free, room | met at the engine, open at the cluster |
+| ECO reserve | 100 ps, 10% free sites, leaf room | engine counters +201.1 ps, 64.5% free, room (release 1.1); cluster arbiter: the own check was still running at the landing (release 1.1: +38.2 ps) | met at the engine, open at the cluster |
 
 Both levels end their final stage with closure rounds: new and resized cells for what routing left, placed with every
 other cell locked and routed alone while every other net keeps its wires (`flow/eco/route_round.tcl`), and the
@@ -97,7 +90,7 @@ by `make check-feed-drop`, which imports it.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks: generated cases, model tests, bench and mutants at both levels, both flows through placement, early constraint checks and the floorplan check |
+| `make test` | the landing checks: generated cases, model tests, the reset spread and reset cone checks, bench and mutants at both levels, both flows through placement, early constraint checks and the floorplan check |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make engine` | engine synthesis, floorplan, power grid, placement and its views for the top |
 | `make cluster-place` | cluster synthesis, floorplan, engine placement, pins, power grid and placement |
@@ -107,6 +100,8 @@ by `make check-feed-drop`, which imports it.
 | `make eco1-bench`, `make eco2-bench` | each revision's sources from the patches in `eco/`, and its bench at both levels |
 | `make cluster-bumps` | writes the bump feed points of the cluster's drop run from their generator |
 | `make check-feed-drop` | the top's drop at the engines' feed points, from the cluster's sign-off run |
+| `make check-reset-cones` | every register of the top that an asynchronously asserted reset reaches is cleared by it (RTL, yosys) |
+| `make reset-spread` | the APB bridge and configuration bus in Icarus with the APB reset reaching the bridge's flops at different times |
 | `make early` | `signoff run --early` at both levels on the placed databases |
 | `make cluster-trunk-trace` | the clock trunk on the global route's estimate and on the final extraction, load by load, and its routed wires by layer |
 | `make cluster-trunk-alone` | the clock trunk alone in detailed routing on the global route's database (`TRUNK_WIDEN` widens its M6 guides), traced and drawn |
