@@ -35,7 +35,8 @@ still routing its patch on the new base when the run was stopped, so that revisi
        one an ``s_axis`` input into the ingress skid or head registers. The drop run's ``tool:`` row reads 3.95% VDD and
        3.61% VSS again. Equivalence, RTL equivalence, crossings, routing (0 markers), LVS, power, bench, gate-level
        simulation (24 of 24) and mutants pass; the DRC run was still going at the landing. Own checks: flat timing
-       (+1.6 ps setup, +2.1 ps hold), the clock window (579.4 ps, skew 79.9 ps), SLVT share and utilization pass.
+       (+1.6 ps setup, +2.1 ps hold), the clock window (579.4 ps, skew 79.9 ps), SLVT share and utilization pass; the
+       arbiter's ECO reserve fails at +55.8 ps against 100 ps.
    * - ECO 1
      - engine
      - SIGNOFF PASS (29 pass)

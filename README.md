@@ -42,14 +42,15 @@ is an estimate. `runs/signoff.csv` holds the figures that the sign-off runs reco
 - Own checks: at the base, flat timing passes in every mode at SS and FF (setup +1.6 ps in func, +84.7 ps in
   capture, +95.3 ps in shift; hold +2.1 ps), the clock window passes (579.4 ps against 595, skew 79.9 ps from 499.5
   ps, limit 100; each engine 75.8 ps against 80), SLVT share and utilization pass, and the clock-path slew check is not
-  applicable (the SDC sets no clock-path transition limit). Scan shift, both four-state resets, the ECO reserve and the
-  feed-point drop were still running or not yet started at the landing. Change order 1: flat timing, the window, SLVT
+  applicable (the SDC sets no clock-path transition limit). The arbiter's ECO reserve fails at +55.8 ps against 100 ps (release 1.1: +38.2 ps; the
+  best, +76.2 ps, was release 1.0's). Scan shift, both four-state resets and the feed-point drop had not finished at
+  the landing. Change order 1: flat timing, the window, SLVT
   and utilization pass.
 - The reset checks: `make reset-spread` and the cluster bench's `reset_core +reset_ingress` fail on the RTL before the
   mend and pass on it; `make check-reset-cones` fails on that RTL on the 52 flops of the APB request and passes on this
   one (70 register groups reached, every one cleared by its reset or allowed with a reason).
-- CI (`.ci/run` on a clean clone, empty HOME) passed 14 of 14 on commit e43d940, which holds the mend, its tests and
-  checks; the later commits change the cluster flow after placement, the mend round and documents.
+- CI (`.ci/run` on a clean clone, empty HOME) passed 14 of 14 on commit abd8422; the later commits change only
+  documents, the pending list and the recorded figures.
 - The measured figures in `doc/integration.rst` are still release 1.1's, on the top before the mend.
 
 | target | specification | measured (layout run of abd8422; where marked, release 1.1 of 97c6d6b) | state |
@@ -64,10 +65,10 @@ is an estimate. `runs/signoff.csv` holds the figures that the sign-off runs reco
 | transition | 320 ps | both levels of the base met (change order 2's top, release 1.1: 32 pins at SS, worst 503.7 ps) | met at the base |
 | DRC, LVS, routing | clean | engine and change order 1's engine DRC and LVS clean; cluster 0 router markers and LVS clean, its DRC run still going at the landing (release 1.1: clean) | met at the engines, open at the cluster |
 | throughput | 7.84 bytes/cycle | 7.99 | met in RTL simulation |
-| scan shift, four-state reset | every chain, no unknown control output | engine 4 chains, cluster 36 chains, both resets pass at both levels | met |
-| mutants, both levels | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | met |
-| coverage, lines and branches | 90% | 99.5% and 99.5% (engine), 99.7% and 99.4% (cluster) | met |
-| ECO reserve | 100 ps, 10% free sites, leaf room | engine counters +201.1 ps, 64.5% free, room (release 1.1); cluster arbiter: the own check was still running at the landing (release 1.1: +38.2 ps) | met at the engine, open at the cluster |
+| scan shift, four-state reset | every chain, no unknown control output | release 1.1: engine 4 chains, cluster 36 chains, both resets pass at both levels; not finished on this layout at the landing | met in release 1.1 |
+| mutants, both levels | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 at both levels, CI on abd8422 | met |
+| coverage, lines and branches | 90% | 99.5% and 99.5% (engine), 99.7% and 98.8% (cluster), CI on abd8422 | met |
+| ECO reserve | 100 ps, 10% free sites, leaf room | engine counters +201.1 ps, 64.5% free, room; cluster arbiter +55.8 ps, 71.9% free, room | met at the engine, open at the cluster |
 
 Both levels end their final stage with closure rounds: new and resized cells for what routing left, placed with every
 other cell locked and routed alone while every other net keeps its wires (`flow/eco/route_round.tcl`), and the
