@@ -30,11 +30,11 @@ still routing its patch on the new base when the run was stopped, so that revisi
      - Setup +16.7 ps at SS, hold +2.1 ps at FF, 31.6 mW, drop 0.71%, as in release 1.1.
    * - base
      - cluster
-     - not signed off (slack fails, ir open)
+     - SIGNOFF FAIL (27 pass; slack fails, ir open)
      - Setup +15.2 ps in func and +98.3 ps in the test modes at SS. Hold -1.7 ps at FF on 12 of 8,494 endpoints, every
        one an ``s_axis`` input into the ingress skid or head registers. The drop run's ``tool:`` row reads 3.95% VDD and
        3.61% VSS again. Equivalence, RTL equivalence, crossings, routing (0 markers), LVS, power, bench, gate-level
-       simulation (24 of 24) and mutants pass; the DRC run was still going at the landing. Own checks: flat timing
+       simulation (24 of 24), mutants and DRC pass. Own checks: flat timing
        (+1.6 ps setup, +2.1 ps hold), the clock window (579.4 ps, skew 79.9 ps), SLVT share and utilization pass; the
        arbiter's ECO reserve fails at +55.8 ps against 100 ps.
    * - ECO 1

@@ -1,19 +1,19 @@
 name,figure,value
 rxe_cluster,bench_bytes_per_cycle,7.99
 rxe_cluster,bench_cycles,12271
-rxe_cluster,cell_area_um2,2777.3
+rxe_cluster,cell_area_um2,2745.95
 rxe_cluster,core_area_um2,168907
 rxe_cluster,die_area_um2,169224
-rxe_cluster,excepted_endpoints,540
-rxe_cluster,exceptions,14
-rxe_cluster,hold_slack_ns,0.003817
-rxe_cluster,max_delays_ns,1.25
+rxe_cluster,excepted_endpoints,543
+rxe_cluster,exceptions,15
+rxe_cluster,hold_slack_ns,-0.001659
+rxe_cluster,max_delays_ns,2
 rxe_cluster,period_ns,1.25
-rxe_cluster,power_mw,256.173
-rxe_cluster,setup_slack_ns,0.01901
-rxe_cluster,synth_cells,13275
-rxe_cluster,timed_endpoints,25944
-rxe_cluster,wire_length_um,385310
+rxe_cluster,power_mw,256.138
+rxe_cluster,setup_slack_ns,0.015175
+rxe_cluster,synth_cells,13346
+rxe_cluster,timed_endpoints,25938
+rxe_cluster,wire_length_um,358287
 rxe_cluster-eco1,bench_bytes_per_cycle,7.99
 rxe_cluster-eco1,bench_cycles,12271
 rxe_cluster-eco1,cell_area_um2,2777.3

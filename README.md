@@ -26,11 +26,11 @@ was neither rebuilt nor signed off. The SRAMs have a typical-only timing view, s
 is an estimate. `runs/signoff.csv` holds the figures that the sign-off runs recorded.
 - Engine (`rxe_engine`): SIGNOFF PASS with 28 checks; setup +16.7 ps at SS, hold +2.1 ps at FF, 0 router markers, DRC
   and LVS clean, 31.6 mW, drop 0.71%, the same figures as release 1.1.
-- Cluster (`rxe_cluster`): not signed off. Setup +15.2 ps in func and +98.3 ps in the test modes at SS; hold
+- Cluster (`rxe_cluster`): SIGNOFF FAIL with 27 checks passing, failed slack and open ir. Setup +15.2 ps in func and +98.3 ps in the test modes at SS; hold
   misses by 1.7 ps at FF on 12 of 8,494 endpoints, every one an `s_axis` input into the ingress skid or head registers
   (`s_axis_tuser[7]` to `u_ingress.skid_beat[152]`, -9.2 ps in all), a new row in `signoff/pending`. The drop run stays
   a `tool:` row (tried again: 3.95% VDD and 3.61% VSS). Equivalence against synthesis and RTL, crossings, routing (0
-  markers), LVS, power, the bench on RTL and gate-level simulation (24 of 24) pass. Its DRC run was still going at the landing.
+  markers), LVS, power, the bench on RTL and gate-level simulation (24 of 24), mutants and DRC pass.
 - Change order 1: the engine (`make eco1-engine`, 175 cells added of 300) signs off with SIGNOFF PASS and 29 checks.
   The top (the base top with the revised engine in its stream and views) reads the same as the base in every check that had finished at the landing (setup, hold -1.7
   ps, equivalence, crossings, routing, LVS, bench, gate-level simulation); its frozen check stays a `tool:` row, since
@@ -63,7 +63,7 @@ is an estimate. `runs/signoff.csv` holds the figures that the sign-off runs reco
 | SLVT share | at most 25% | 2 cells in the engine, the trunk's 12 at the top (0.1%) | met |
 | static IR drop per rail | 1% engine, 2% top | engine 0.71%; top 3.95% VDD and 3.61% VSS as the drop run models the engines; the feed-point own check (release 1.1: 0.97% VDD and 1.71% VSS) was not run on this layout before the landing | met at the engine, open at the top (tool) |
 | transition | 320 ps | both levels of the base met (change order 2's top, release 1.1: 32 pins at SS, worst 503.7 ps) | met at the base |
-| DRC, LVS, routing | clean | engine and change order 1's engine DRC and LVS clean; cluster 0 router markers and LVS clean, its DRC run still going at the landing (release 1.1: clean) | met at the engines, open at the cluster |
+| DRC, LVS, routing | clean | engines and the cluster DRC and LVS clean, 0 router markers (change order 1's top: DRC still running at the landing) | met |
 | throughput | 7.84 bytes/cycle | 7.99 | met in RTL simulation |
 | scan shift, four-state reset | every chain, no unknown control output | release 1.1: engine 4 chains, cluster 36 chains, both resets pass at both levels; not finished on this layout at the landing | met in release 1.1 |
 | mutants, both levels | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 at both levels, CI on abd8422 | met |
