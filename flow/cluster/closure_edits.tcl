@@ -336,14 +336,32 @@ foreach mode {func capture shift} {
   }
 }
 
-# Hold, in every mode
-# A delay cell goes in front of each endpoint under the margin, and again while one stays under it.
+# Hold, in every mode and against both references of the core clock's port budgets
+# A delay cell goes in front of each endpoint under the margin, and again while one stays under it. The sign-off
+# command reads the cluster with the engines as timing views, so its at_mean_arrival counts from the mean of the
+# top's registers alone, while flat timing counts from the mean of every register, which flat_mean_reference
+# estimates here. In the layout run of abd8422 the two lay 4.9 ps apart at FF: the rounds, judged on the flat mean
+# alone, read the s_axis inputs into the ingress at +2.9 ps, and sign-off read them at -1.7 ps. A port path is
+# therefore held to the margin under each reference in turn ("flat mean", then "views' mean").
 set hold_margin 5.0
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
 set delay_count 0
-foreach mode {func capture shift} {
-  eco_read_sdc $mode
+proc eco_read_sdc_views_mean {mode} {
+  rename ::flat_mean_reference ::flat_mean_reference_held
+  set failed [catch {eco_read_sdc $mode} message options]
+  rename ::flat_mean_reference_held ::flat_mean_reference
+  if {$failed} {
+    return -options $options $message
+  }
+}
+foreach {mode reference} {func "flat mean" func "views' mean" capture "flat mean" capture "views' mean"
+    shift "flat mean" shift "views' mean"} {
+  if {$reference eq "flat mean"} {
+    eco_read_sdc $mode
+  } else {
+    eco_read_sdc_views_mean $mode
+  }
   for {set pass 0} {$pass < 3} {incr pass} {
     set paths [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin -group_path_count 1000 \
       -endpoint_path_count 1]
@@ -359,7 +377,8 @@ foreach mode {func capture shift} {
       insert_buffer -load_pins $pin -buffer_cell $delay_cell \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name closure_hold$delay_count -net_name closure_hold_net$delay_count
-      puts [format "closure: %s mode, %s at %.1f ps" $mode [get_full_name $pin] [get_property $path slack]]
+      puts [format "closure: %s mode (%s), %s at %.1f ps" $mode $reference [get_full_name $pin] \
+        [get_property $path slack]]
       incr delay_count
     }
   }
