@@ -1,34 +1,34 @@
 name,figure,value
 rxe_cluster,bench_bytes_per_cycle,7.99
 rxe_cluster,bench_cycles,12271
-rxe_cluster,cell_area_um2,2745.95
+rxe_cluster,cell_area_um2,2752.31
 rxe_cluster,core_area_um2,168907
 rxe_cluster,die_area_um2,169224
 rxe_cluster,excepted_endpoints,543
 rxe_cluster,exceptions,15
-rxe_cluster,hold_slack_ns,-0.001659
+rxe_cluster,hold_slack_ns,0.005417
 rxe_cluster,max_delays_ns,2
 rxe_cluster,period_ns,1.25
-rxe_cluster,power_mw,256.138
-rxe_cluster,setup_slack_ns,0.015175
+rxe_cluster,power_mw,256.168
+rxe_cluster,setup_slack_ns,0.012962
 rxe_cluster,synth_cells,13346
 rxe_cluster,timed_endpoints,25938
-rxe_cluster,wire_length_um,358287
+rxe_cluster,wire_length_um,359176
 rxe_cluster-eco1,bench_bytes_per_cycle,7.99
 rxe_cluster-eco1,bench_cycles,12271
-rxe_cluster-eco1,cell_area_um2,2777.3
+rxe_cluster-eco1,cell_area_um2,2752.31
 rxe_cluster-eco1,core_area_um2,168907
 rxe_cluster-eco1,die_area_um2,169224
-rxe_cluster-eco1,excepted_endpoints,540
-rxe_cluster-eco1,exceptions,14
-rxe_cluster-eco1,hold_slack_ns,0.003817
-rxe_cluster-eco1,max_delays_ns,1.25
+rxe_cluster-eco1,excepted_endpoints,543
+rxe_cluster-eco1,exceptions,15
+rxe_cluster-eco1,hold_slack_ns,0.005417
+rxe_cluster-eco1,max_delays_ns,2
 rxe_cluster-eco1,period_ns,1.25
-rxe_cluster-eco1,power_mw,256.199
-rxe_cluster-eco1,setup_slack_ns,0.01901
-rxe_cluster-eco1,synth_cells,13275
-rxe_cluster-eco1,timed_endpoints,25944
-rxe_cluster-eco1,wire_length_um,385310
+rxe_cluster-eco1,power_mw,256.194
+rxe_cluster-eco1,setup_slack_ns,0.012962
+rxe_cluster-eco1,synth_cells,13346
+rxe_cluster-eco1,timed_endpoints,25938
+rxe_cluster-eco1,wire_length_um,359176
 rxe_cluster-eco2,bench_bytes_per_cycle,7.99
 rxe_cluster-eco2,bench_cycles,12271
 rxe_cluster-eco2,cell_area_um2,2806.2
