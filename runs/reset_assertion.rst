@@ -78,6 +78,30 @@ net, and the final stage stopped (``net inst:u_reset_control.u_core_reset_to_apb
 cell keeps its pins, so the round now reroutes only the net (``flow/eco/mend_round.sh``). In the third layout the round
 rerouted net6035 alone and the check then found no marker.
 
+Hold at the ingress inputs
+--------------------------
+
+The layout of abd8422 signed off with hold missed by 1.7 ps at FF on 12 ``s_axis`` inputs into the ingress skid and
+head registers (``s_axis_tuser[7]`` to ``u_ingress.skid_beat[152]``), while the cluster's closure rounds had read the
+same paths at +2.9 ps. The port budgets of ``clk`` count from a reference register. The sign-off command times the
+cluster with the engines as their timing views, so its ``at_mean_arrival`` takes the register nearest the mean of the
+top's registers (``u_statistics.g_engine[4].u_events.count[12]`` at FF). The closure rounds took the register nearest
+the flat mean, which counts the engines' registers too (``flow/cluster/flat_mean.tcl``). Read on that final database
+with the sign-off's extraction, the closure rounds' session gave:
+
+.. code-block:: text
+
+   flat mean:    u_ingress.skid_beat[152]$_DFF_P_/D 2.94 ps (from s_axis_tuser[7])
+   views' mean:  u_ingress.skid_beat[152]$_DFF_P_/D -1.96 ps (from s_axis_tuser[7])
+   views' mean:  72 hold endpoints under the rounds' 5 ps margin in func, none under the flat mean
+
+The hold pass of each mode in ``flow/cluster/closure_edits.tcl`` now runs once with each reference (commit ca4b0b8).
+In the layout run of ca4b0b8 the first round put 81 of its 88 delay cells on endpoints that only the views' mean
+showed, and the second round 40 of 40, all in front of ingress registers. The sign-off's hold then read +5.4 ps at FF
+in every mode, and setup +13.0 ps at SS in func (was +15.2 ps) and +97.2 ps in the test modes. Flat timing, which counts from the flat mean,
+reads hold +2.1 ps inside an engine as before and setup +1.3 ps (was +1.6 ps) on ``s_axis_tuser[0]`` into
+``u_ingress.s_axis_engine_ready[1]``.
+
 What was not done
 -----------------
 
@@ -87,4 +111,7 @@ What was not done
 - The bench does not exercise a ``presetn`` that keeps write B from being issued, because the access control sees the
   reset only at the third ``pclk`` edge and B is always issued in the sweep.
 - No ECO was made on a routed database: the machine's build folder was empty, and every level was laid out again from
-  the mended sources.
+  the mended sources. The hold change reran the cluster's final stage on the routed database of that layout.
+- The comment at the head of ``flat_mean_reference`` (``flow/cluster/flat_mean.tcl``) says that sign-off reads the
+  cluster flat; it reads the engines as timing views. The file feeds every cluster stage's content stamp, so the
+  comment was left as it is in this run.

@@ -310,14 +310,20 @@ $(ECO2_OUT)/rxe_cluster.odb: $(ECO2_OUT)/final.odb
 
 # Markers, held wires and the routed netlist against the revision's synthesis
 # The timing round routes again every net that a marker of the functional round names, so its markers are the
-# revision's.
+# revision's. A marker that the timing round leaves goes to the mend round with those of the sign-off's routing check:
+# final.odb exists only when that check passes after the mend, and the mend round's own router must leave none. In the
+# layout run of ca4b0b8 the timing round kept one marker after four passes.
 ECO2_ROUNDS = $(ECO2_OUT)/patched/reports $(ECO2_OUT)/reports $(ECO2_OUT)/mend/reports
 
 $(ECO2_OUT)/reports/round_check.txt: $(ECO2_OUT)/final.odb $(ECO2_OUT)/rxe_cluster_synth.v $(ECO_FLOW)/compare_wires.py \
     $(ECO_FLOW)/transplant.py
 	rm -f $@
+	@test -f $(ECO2_OUT)/reports/route_drc.rpt -a -f $(ECO2_OUT)/mend/reports/route_drc.rpt || \
+	  { echo "eco2: no router report of the timing round or of the mend round"; exit 1; }
+	@if grep -q "violation type" $(ECO2_OUT)/mend/reports/route_drc.rpt; then \
+	  echo "eco2: the mend round left markers, see $(ECO2_OUT)/mend/reports/route_drc.rpt"; exit 1; fi
 	@if grep -q "violation type" $(ECO2_OUT)/reports/route_drc.rpt; then \
-	  echo "eco2: the timing round left markers, see $(ECO2_OUT)/reports/route_drc.rpt"; exit 1; fi
+	  echo "eco2: the timing round's markers ($(ECO2_OUT)/reports/route_drc.rpt) went to the mend round, whose routing check passed"; fi
 	cat $(addsuffix /rerouted.txt,$(ECO2_ROUNDS)) | sort -u > $(@D)/rerouted_all.txt
 	cat $(addsuffix /changed_nets.txt,$(ECO2_ROUNDS)) | sort -u > $(@D)/changed_all.txt
 	python3 $(ECO_FLOW)/compare_wires.py $(ECO_CLUSTER_BASE)/final.def $(ECO2_OUT)/final.def \
