@@ -50,14 +50,40 @@ if [[ ! -s $violations ]]; then
     exit 1
 fi
 # A marker names two nets, or a net and a cell ("inst:NAME"), whose pins stay where they are, so only the net is
-# routed again
-sed -nE 's/^[^:]+: (.+) at [-0-9.]+ [-0-9.]+ um$/\1/p' "$violations" | sed 's/ and /\n/g' | sort -u \
-    | grep -v '^inst:' > "$out/mend/nets.txt" || true
-if [[ $(wc -l < "$out/mend/nets.txt") -ne $(sed -nE 's/^[^:]+: (.+) at .*/\1/p' "$violations" | sed 's/ and /\n/g' | sort -u \
-      | grep -vc '^inst:') || ! -s $out/mend/nets.txt ]]; then
-    echo "mend: unread lines in $violations" >&2
-    exit 1
-fi
+# routed again. The supply nets keep their straps and rails: a marker between a supply and a signal net reroutes the
+# signal net. The check names nets without the escapes that the database keeps in names with brackets
+# (g_slice[2].u_event_slice.evt_data[9] is g_slice\[2\].u_event_slice.evt_data\[9\] there, as in the DEF), so each name
+# is looked up among the DEF's nets. Change order 2's mend round in the layout run of ca4b0b8 stopped on both.
+python3 - "$violations" "$out/final.def" "$out/mend/nets.txt" <<'PY'
+import re, sys
+violations, def_path, out_path = sys.argv[1:]
+names = set()
+for line in open(violations):
+    match = re.match(r"^[^:]+: (.+) at [-0-9.]+ [-0-9.]+ um$", line.rstrip("\n"))
+    if not match:
+        sys.exit(f"mend: unread line in {violations}: {line.rstrip()}")
+    names.update(match.group(1).split(" and "))
+nets = {}
+in_nets = False
+for line in open(def_path):
+    if line.startswith("NETS "):
+        in_nets = True
+    elif line.startswith("END NETS"):
+        break
+    elif in_nets and line.startswith("    - "):
+        name = line.split()[1]
+        nets[name.replace("\\", "")] = name
+routed = set()
+for name in sorted(names):
+    if name.startswith("inst:") or name in ("VDD", "VSS"):
+        continue
+    if name not in nets:
+        sys.exit(f"mend: net {name} of {violations} is not among the nets of {def_path}")
+    routed.add(nets[name])
+if not routed:
+    sys.exit(f"mend: no signal net in {violations}")
+open(out_path, "w").write("".join(name + "\n" for name in sorted(routed)))
+PY
 echo "mend: $(wc -l < "$out/mend/nets.txt") nets of $(wc -l < "$violations") markers routed again"
 
 ECO_INPUT=$out/final.odb ECO_SPEF=$out/final.spef ECO_EDITS=flow/eco/mend_edits.tcl ECO_REROUTE=$out/mend/nets.txt \
