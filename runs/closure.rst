@@ -4,6 +4,72 @@ Closure record
 This record gives, for the base and each revision, the verdict of each level, the commit that built it, what each
 change cost, and what failed or went unchecked.
 
+Layout run of ca4b0b8
+---------------------
+
+The layout run of abd8422 left the cluster's hold missed by 1.7 ps at FF on 12 ``s_axis`` inputs, because the closure
+rounds counted the port budgets from another reference register than the sign-off command does (record "Reset
+assertion at the top", section "Hold at the ingress inputs"). Commit ca4b0b8 judges the rounds' hold against both. In
+the same build folder on 27 and 28 December 2026 (22:06 to 03:30 UTC), ``make cluster-gds`` reran the cluster's final stage on the routed
+database of that run (22:06 to 22:47 UTC), then ``make handoff eco1-cluster-gds eco2-cluster`` rebuilt the revisions'
+tops and the hand-off views, and the sign-off runs and own checks were started by hand with the commands of
+``checks/signoff.sh`` as soon as their inputs were rebuilt. The engine's layout and inputs are unchanged, so its
+sign-off runs are those of the layout run of abd8422. The cluster's and change order 1's first sign-off runs failed only
+on the pending rows of the hold miss that was gone; the rows were removed (commit c55994d) and both runs repeated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 22 54
+
+   * - Revision
+     - Level
+     - Verdict
+     - What stays open
+   * - base
+     - engine
+     - SIGNOFF PASS (28 pass)
+     - Layout run of abd8422: setup +16.7 ps at SS, hold +2.1 ps at FF, 31.6 mW, drop 0.71%.
+   * - base
+     - cluster
+     - SIGNOFF OPEN (28 pass; ir open)
+     - Setup +13.0 ps in func and +97.2 ps in the test modes at SS; hold +5.4 ps at FF in every mode (128 delay
+       cells from the closure rounds, 121 of them in front of ingress registers that only the sign-off's reference
+       showed). The drop run's ``tool:`` row reads 3.95% VDD and 3.61% VSS again. DRC, LVS, routing (0 markers),
+       equivalence, RTL equivalence, crossings, bench, gate-level simulation (24 of 24) and mutants pass; 256.2 mW.
+       Own checks: flat timing (+1.3 ps setup, +2.1 ps hold), the clock window (580.0 ps, skew 79.9 ps), SLVT share,
+       utilization, scan shift (36 chains), both four-state resets, the reset cones and the feed-point drop (0.97%
+       VDD, 1.71% VSS) pass; the arbiter's ECO reserve fails at +55.8 ps against 100 ps.
+   * - ECO 1
+     - engine
+     - SIGNOFF PASS (29 pass)
+     - Layout run of abd8422.
+   * - ECO 1
+     - cluster
+     - SIGNOFF OPEN (28 pass; frozen and ir open)
+     - The base top with the revised engine, 0 cells changed at the top; frozen and ir stay ``tool:`` rows. Own
+       checks: flat timing (+1.3 ps setup, +2.4 ps hold), the window (580.0 ps, skew 79.7 ps), SLVT share,
+       utilization, scan shift, both four-state resets and the reset cones pass; the clock-path slew check is not
+       applicable.
+   * - ECO 2
+     - engine
+     - SIGNOFF PASS (29 pass)
+     - Layout run of abd8422: the engine of ECO 1, judged with the revision's sources.
+   * - ECO 2
+     - cluster
+     - SIGNOFF FAIL (24 pass; routing, drc, lvs fail; slack, electrical, ir open)
+     - Rebuilt on the mended base: 119 cells added, 146 resized and 72 moved at the top. Setup -190.7 ps at SS on
+       the grant paths (103 endpoints), 5 pins over the transition limit at SS (worst 396.5 ps), one short on M4
+       between VDD and ``_12264_`` (lvs, routing), hold +0.1 ps at FF; equivalence, frozen, crossings, bench and power
+       pass. The timing round kept that marker after four passes, and the mend round, run again by hand with the
+       stage's command once its net names were mended (commit 5044b30), kept it after four more. make removes the
+       stage's database when the mend leaves a marker; the sign-off read the one that the mend round left. Own checks: flat timing fails on the
+       grant paths (-190.7 ps; hold +0.1 ps), the window reads 596.7 ps against 595 (skew 85.7 ps), SLVT share,
+       utilization, scan shift, both four-state resets and the reset cones pass.
+
+.. image:: images/cluster_release.png
+
+The cluster's final layout in this run (``flow/cluster/picture.py`` on its final DEF; engines as their abstracts).
+
 Layout run of abd8422
 ---------------------
 
@@ -56,10 +122,6 @@ still routing its patch on the new base when the run was stopped, so that revisi
      - not run
      - The stage's patch round was still in detailed routing on the new base when the run was stopped. Its last
        verdict, SIGNOFF OPEN on the top before the mend, is in the release 1.1 table below.
-
-.. image:: images/cluster_release.png
-
-The cluster's final layout in this run (``flow/cluster/picture.py`` on its final DEF; engines as their abstracts).
 
 Release 1.1 (commit 97c6d6b)
 ----------------------------

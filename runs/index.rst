@@ -371,6 +371,18 @@ SRAMs' typical-only view with a 10% derate, so its slacks are estimates.
      - 0 router markers; engines SIGNOFF PASS; cluster not signed off (hold, drop run's tool row)
      - change order 2's top not rebuilt
      - `Closure record <closure.rst>`_
+   * - layout run of ca4b0b8: the cluster's final stage with hold judged against both port-budget references, then
+       both revisions' tops and sign-off
+     - cluster, ECO 1, ECO 2
+     - final database, sign-off
+     - cluster +13.0 (func), +97.2 (test modes); flat +1.3; ECO 2 top -190.7 (grant paths)
+     - 0
+     - cluster +5.4; flat +2.1; ECO 2 top +0.1
+     - 0
+     - cluster and ECO 1 top SIGNOFF OPEN (tool rows only), 0 router markers; ECO 2 top: 1 short on M4 left by its
+       mend round (VDD and _12264_)
+     - 128 delay cells at the top, 121 of them at the ingress
+     - `Closure record <closure.rst>`_
 
 Other records: `Engine size against the tail state count <engine_tail_states.rst>`_,
 `Testbench, mutants and coverage <bench.rst>`_, `Sign-off on the placed databases <cluster_signoff_placed.rst>`_ and

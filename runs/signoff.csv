@@ -31,19 +31,19 @@ rxe_cluster-eco1,timed_endpoints,25938
 rxe_cluster-eco1,wire_length_um,359176
 rxe_cluster-eco2,bench_bytes_per_cycle,7.99
 rxe_cluster-eco2,bench_cycles,12271
-rxe_cluster-eco2,cell_area_um2,2806.2
+rxe_cluster-eco2,cell_area_um2,2786.65
 rxe_cluster-eco2,core_area_um2,168907
 rxe_cluster-eco2,die_area_um2,169224
-rxe_cluster-eco2,excepted_endpoints,540
-rxe_cluster-eco2,exceptions,14
-rxe_cluster-eco2,hold_slack_ns,0.004467
-rxe_cluster-eco2,max_delays_ns,1.25
+rxe_cluster-eco2,excepted_endpoints,543
+rxe_cluster-eco2,exceptions,15
+rxe_cluster-eco2,hold_slack_ns,0.000105
+rxe_cluster-eco2,max_delays_ns,2
 rxe_cluster-eco2,period_ns,1.25
-rxe_cluster-eco2,power_mw,256.232
-rxe_cluster-eco2,setup_slack_ns,-0.143203
-rxe_cluster-eco2,synth_cells,13298
-rxe_cluster-eco2,timed_endpoints,25992
-rxe_cluster-eco2,wire_length_um,394022
+rxe_cluster-eco2,power_mw,256.227
+rxe_cluster-eco2,setup_slack_ns,-0.190743
+rxe_cluster-eco2,synth_cells,13409
+rxe_cluster-eco2,timed_endpoints,25986
+rxe_cluster-eco2,wire_length_um,367543
 rxe_engine,bench_bytes_per_cycle,7.99
 rxe_engine,bench_cycles,12271
 rxe_engine,cell_area_um2,4131.35
