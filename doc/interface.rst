@@ -359,10 +359,11 @@ Address map
    * - 10 to 15
      - None: every access is refused
 
-Outside a reset an access ends after at most 5 wait states. The bridge issues the request at the edge that ends the
-setup phase, the request crosses into ``clk`` through two synchronizer flops, and the configuration bus and its target
-answer within about 15 ``clk`` cycles, under the 16 that fit in two ``pclk`` cycles. The response then crosses back
-through three synchronizer flops, so ``apb_pready`` is high in the sixth cycle of the access phase at the latest.
+Outside a reset and the first 4 ``pclk`` cycles after its release, an access ends after at most 5 wait states. The
+bridge issues the request at the edge that ends the setup phase, the request crosses into ``clk`` through two
+synchronizer flops, and the configuration bus and its target answer within about 15 ``clk`` cycles, under the 16 that
+fit in two ``pclk`` cycles. The response then crosses back through three synchronizer flops, so ``apb_pready`` is high
+in the sixth cycle of the access phase at the latest.
 
 A refused access ends with ``apb_pslverr`` high. A refused read returns 0. Only one APB access is in progress at a time,
 so two accesses never meet inside the cluster. A broadcast write is offered to all eight engines at once, each engine
@@ -512,7 +513,9 @@ there.
    * - Both low
      - As for ``rst_n``, and the APB side is reset too.
    * - First cycle after a release
-     - The ports behave normally. An APB access may wait with ``apb_pready`` low until the other domain has left reset.
+     - The ports behave normally. An APB access that starts in the first 4 ``pclk`` cycles after ``presetn`` or
+       ``rst_n`` rises may take up to 9 wait states, with ``apb_pready`` low until the APB access control and the other
+       domain have left reset.
        ``s_axis_tready`` may be high in the first cycle after ``rst_n`` rises, but ``s_axis_engine_ready`` stays low
        until the engines have initialized their context memories.
 
