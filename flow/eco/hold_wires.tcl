@@ -85,7 +85,11 @@ proc boxes_touch {a b} {
   return [expr {$ax1 <= $bx2 && $ax2 >= $bx1 && $ay1 <= $by2 && $ay2 >= $by1}]
 }
 
-# A held net is let go when one of its shapes lies in a window, unless it is a clock net
+# A held net is let go when one of its shapes lies in a window, unless it is a clock net or one of its wires lies in or
+# within 0.1 um of a keep-out of the pass (::route_keepouts, {layer x1 y1 x2 y2} each, set by route_pass.tcl): let go,
+# such a net is an ordinary net in or beside an obstruction, and in a pass of change order 2's mend round 84 nets let
+# go beside the clock trunk gave 188 shorts on M6 that the router kept through 15 iterations, and with those inside
+# held, 5 spacing markers stayed on nets just outside.
 proc held_in_window {net shapes windows} {
   if {![llength $windows] || [$net getSigType] eq "CLOCK"} {
     return 0
@@ -103,6 +107,27 @@ proc held_in_window {net shapes windows} {
     }
     foreach box $boxes {
       if {[boxes_touch $box $window]} {
+        return [expr {![held_in_keepout $shapes]}]
+      }
+    }
+  }
+  return 0
+}
+
+proc held_in_keepout {shapes} {
+  if {![info exists ::route_keepouts] || ![llength $::route_keepouts]} {
+    return 0
+  }
+  set margin [expr {round(0.1 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  foreach shape $shapes {
+    if {[lindex $shape 0] ne "box"} {
+      continue
+    }
+    set name [[lindex $shape 1] getName]
+    foreach keepout $::route_keepouts {
+      lassign $keepout layer x1 y1 x2 y2
+      if {$layer eq $name && [boxes_touch [lrange $shape 2 5] [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+          [expr {$x2 + $margin}] [expr {$y2 + $margin}]]]} {
         return 1
       }
     }

@@ -25,9 +25,36 @@ proc read_lines {path} {
 read_db $::env(ECO_PASS_INPUT)
 set block [ord::get_db_block]
 
+# Keep-outs of both routers in this pass, as obstructions that go before the database is written: the level's
+# (eco_route_keepouts in level.tcl) and, from ECO_PASS_SUPPLY, one around each marker between a supply and a signal
+# net that an earlier pass of the round left on M3 or above. The router kept a short between an M4 wire and the pad
+# of a VDD via, whose edge met the wire's track, through four passes of two rounds in change order 2's top of the
+# layout run of ca4b0b8. Each line is {layer x1 y1 x2 y2} in database units.
+set keepouts [eco_route_keepouts]
+if {[info exists ::env(ECO_PASS_SUPPLY)]} {
+  lappend keepouts {*}[read_lines $::env(ECO_PASS_SUPPLY)]
+}
+# hold_wires holds the nets with a wire in a keep-out rather than letting them go
+set ::route_keepouts $keepouts
+
 # Nets routed afresh in this pass lose their wires. Listed as guided, a net that still has a wire gets guides along it
-# first, unless a pin lies beyond ECO_GUIDE_REACH of it, and one without a wire keeps the guides it has. The others
-# lose their guides. Nets let go keep their wires as ordinary nets.
+# first, unless a pin lies beyond ECO_GUIDE_REACH of it, and one without a wire keeps the guides it has. A guided net
+# with a guide on a keep-out goes to the global router instead, whose guides keep out of it: inside guides along the
+# trunk a net's only tracks lie in the keep-out, and a pass of change order 2's mend round that routed three such nets
+# started its detailed route at 227 markers. The others lose their guides. Nets let go keep their wires as ordinary nets.
+proc guides_in_keepout {net} {
+  foreach guide [$net getGuides] {
+    set name [[$guide getLayer] getName]
+    set box [$guide getBox]
+    foreach keepout $::route_keepouts {
+      if {[lindex $keepout 0] eq $name && [boxes_touch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+          [lrange $keepout 1 4]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 set route_nets [read_lines $::env(ECO_PASS_NETS)]
 set listed [expr {[info exists ::env(ECO_PASS_GUIDED)] ? [read_lines $::env(ECO_PASS_GUIDED)] : {}}]
 set guided {}
@@ -48,6 +75,10 @@ foreach name $route_nets {
       if {[wire_guides $net $::env(ECO_GUIDE_REACH)]} {
         lappend guided $name
       }
+    }
+    if {$name in $guided && [guides_in_keepout $net]} {
+      set guided [lsearch -all -inline -not -exact $guided $name]
+      puts "route_pass: $name has a guide on a keep-out, routed by the global router"
     }
   }
   if {$wire ne "NULL"} {
@@ -81,6 +112,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
+set tech [[ord::get_db] getTech]
+set obstructions {}
+foreach keepout $keepouts {
+  lassign $keepout layer_name x1 y1 x2 y2
+  set layer [$tech findLayer $layer_name]
+  if {$layer eq "NULL" || ![string is integer -strict $x1] || ![string is integer -strict $y2]} {
+    error "route_pass: unread keep-out '$keepout'"
+  }
+  lappend obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+}
+puts "route_pass: [llength $obstructions] keep-outs"
 set held_types {}
 dict for {name wire} $held_wires {
   set net [$block findNet $name]
@@ -108,6 +150,9 @@ detailed_route \
   -output_drc $::env(ECO_PASS_DRC) \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
   -verbose 1
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 release_wires
 
 write_db $::env(ECO_PASS_OUTPUT)

@@ -248,6 +248,7 @@ set route_nets $changed
 set let_go {}
 set pass_guided {}
 set windows {}
+set supply_keepouts {}
 set best {}
 file delete {*}[glob -nocomplain $reports/route_*_pass*.txt $reports/route_drc_pass*.rpt $output/route_pass*.odb]
 # An edit that changed no net leaves nothing to route
@@ -267,6 +268,8 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   set ::env(ECO_PASS_GUIDED) $reports/route_guided_pass$pass.txt
   write_lines $reports/route_guided_pass$pass.txt [expr {$pass == 1 ? $guided : $pass_guided}]
   set ::env(ECO_PASS_WINDOWS) $reports/route_windows_pass$pass.txt
+  write_lines $reports/route_supply_pass$pass.txt $supply_keepouts
+  set ::env(ECO_PASS_SUPPLY) $reports/route_supply_pass$pass.txt
   set ::env(ECO_PASS_FREE) $reports/route_free_pass$pass.txt
   set ::env(ECO_PASS_DRC) $reports/route_drc_pass$pass.rpt
   exec openroad -no_init -threads $threads -exit $flow_dir/route_pass.tcl > $output/logs/route_pass$pass.log 2>@1
@@ -284,19 +287,42 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     set lines [split [read $channel] \n]
     close $channel
   }
+  # A marker between a supply and a signal net on M3 or above keeps the later passes' routes one pitch of its layer
+  # away from its box (route_pass.tcl)
+  set supply_marker 0
   foreach line $lines {
     if {[string match "violation type:*" $line]} {
       incr markers
+      set supply_marker 0
     }
     foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
       set net [$block findNet $name]
-      if {$net ne "NULL" && $name ni $named && [$net getSigType] ni {POWER GROUND}} {
+      if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+        set supply_marker 1
+      } elseif {$net ne "NULL" && $name ni $named} {
         lappend named $name
       }
     }
     if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
       lappend windows [lmap value [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] \
         [expr {$y2 + $margin}]] {expr {round($value * $dbu)}}]
+      if {$supply_marker} {
+        if {![regexp {on Layer (\S+)} $line -> layer_name]} {
+          error "round: no layer in the marker line '$line' of $::env(ECO_PASS_DRC)"
+        }
+        set layer [[[ord::get_db] getTech] findLayer $layer_name]
+        if {$layer eq "NULL"} {
+          error "round: unknown layer $layer_name in $::env(ECO_PASS_DRC)"
+        }
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 3} {
+          set pitch [expr {[$layer getPitch] / double($dbu)}]
+          set keepout [list $layer_name {*}[lmap value [list [expr {$x1 - $pitch}] [expr {$y1 - $pitch}] \
+            [expr {$x2 + $pitch}] [expr {$y2 + $pitch}]] {expr {round($value * $dbu)}}]]
+          if {$keepout ni $supply_keepouts} {
+            lappend supply_keepouts $keepout
+          }
+        }
+      }
     }
   }
   if {$markers != [llength $windows]} {
