@@ -12,8 +12,11 @@ set size_limit [expr {[info exists ::env(ECO_SIZE_LIMIT)] ? $::env(ECO_SIZE_LIMI
 set size_end [expr {[clock seconds] + 60 * ([info exists ::env(ECO_SIZE_MINUTES)] ? $::env(ECO_SIZE_MINUTES) : 60)}]
 set patch_pattern $::env(ECO_PATCH_CELLS)
 
+# A scan flop on the path may take a stronger drive too: the grant paths start at the slices' out_valid flops, whose
+# QN drives the old grant logic and the patch's copies (21 fF and a 213 ps transition at SS from SDFHx1 on the
+# layout run of ca4b0b8). The stronger flop keeps its name, pins, clock leaf and scan order.
 proc sizable {name master} {
-  if {[regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP|TIE)} $master]} {
+  if {[regexp {^(SDFL|DFF|ICG|TAP|FILL|DECAP|TIE)} $master]} {
     return 0
   }
   foreach pattern $::patch_pattern {

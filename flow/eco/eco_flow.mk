@@ -14,6 +14,10 @@ ECO1_SIGNOFF_OUT ?= build/signoff/$(notdir $(ECO1_OUT))_layout
 ECO1_SOURCE := build/eco1/src
 ECO_THREADS := 4
 ECO_OPENROAD = openroad -no_init -threads $(ECO_THREADS) -exit
+# Change order 2's route rounds at the top run at a thread count of their own: they are the longest step of a full
+# build and run when little else does. The router's result depends on the count, so it is fixed here.
+ECO2_THREADS := 8
+ECO2_OPENROAD = openroad -no_init -threads $(ECO2_THREADS) -exit
 ECO_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ECO_PLATFORM = $(FLOW_HOME)/platforms/asap7
 ECO_LIB_DIR = $(ECO_PLATFORM)/lib/NLDM
@@ -269,7 +273,7 @@ ECO2_ROUND_FLOW ?= $(ECO_FLOW)
 ECO2_ROUND_ENV = ECO_LEVEL=cluster CLUSTER_BUILD=$(ECO2_OUT) CLUSTER_SDC='$(CLUSTER_SDC)' \
   CLUSTER_DONT_USE='$(CLUSTER_DONT_USE)' ENGINE_LIB_SLOW=$(ECO2_ENGINE_VIEWS)/rxe_engine_SS.lib \
   ENGINE_LIB_FAST=$(ECO2_ENGINE_VIEWS)/rxe_engine_FF.lib ENGINE_LATENCY=$(ECO2_ENGINE_VIEWS)/rxe_engine_latency.txt \
-  ECO_THREADS=$(ECO_THREADS) ECO_CLEAR_MARGIN=$(ECO2_CLEAR_MARGIN) ECO_GUIDE_REACH=$(ECO2_GUIDE_REACH) \
+  ECO_THREADS=$(ECO2_THREADS) ECO_CLEAR_MARGIN=$(ECO2_CLEAR_MARGIN) ECO_GUIDE_REACH=$(ECO2_GUIDE_REACH) \
   ECO_ROUTE_ITERATIONS=$(ECO2_ROUTE_ITERATIONS)
 
 $(ECO2_OUT)/patched/final.odb: $(ECO2_OUT)/patch.txt $(ECO2_OUT)/inputs/base $(ECO_ROUND_SCRIPTS) \
@@ -277,7 +281,7 @@ $(ECO2_OUT)/patched/final.odb: $(ECO2_OUT)/patch.txt $(ECO2_OUT)/inputs/base $(E
 	@mkdir -p $(@D)/logs
 	$(ECO2_ROUND_ENV) ECO_INPUT=$(ECO_CLUSTER_BASE)/final.odb ECO_SPEF=$(ECO_CLUSTER_BASE)/final.spef \
 	  ECO_EDITS=$(ECO_FLOW)/transplant.tcl ECO_PATCH=$< ECO_OUTPUT=$(@D) \
-	  $(ECO_OPENROAD) $(ECO2_ROUND_FLOW)/route_round.tcl > $(@D)/logs/round.log 2>&1
+	  $(ECO2_OPENROAD) $(ECO2_ROUND_FLOW)/route_round.tcl > $(@D)/logs/round.log 2>&1
 
 # The timing round may size every logic cell on the failing paths, not the patch's alone: the patch puts its delay
 # on the grant nets, and the long wires of the data multiplexers behind them then set the slack. It works endpoint
@@ -300,8 +304,8 @@ $(ECO2_OUT)/final.odb: $(ECO2_OUT)/patched/final.odb $(ECO_ROUND_SCRIPTS) $(ECO_
 	$(ECO2_ROUND_ENV) ECO_INPUT=$< ECO_SPEF=$(<D)/final.spef ECO_EDITS=$(ECO_FLOW)/eco2_timing.tcl \
 	  ECO_PATCH_CELLS='*' ECO_SIZE_LIMIT=$(ECO2_SIZE_LIMIT) ECO_SIZE_MINUTES=$(ECO2_SIZE_MINUTES) \
 	  ECO_REPEATER_PS=$(ECO2_REPEATER_PS) ECO_REROUTE=$(@D)/marker_nets.txt ECO_OUTPUT=$(@D) \
-	  $(ECO_OPENROAD) $(ECO2_ROUND_FLOW)/route_round.tcl > $(@D)/logs/round.log 2>&1
-	$(ECO2_ROUND_ENV) ECO_THREADS=$(ECO_THREADS) bash $(ECO_FLOW)/mend_round.sh signoff/rxe_cluster_eco2.toml $(@D) \
+	  $(ECO2_OPENROAD) $(ECO2_ROUND_FLOW)/route_round.tcl > $(@D)/logs/round.log 2>&1
+	$(ECO2_ROUND_ENV) bash $(ECO_FLOW)/mend_round.sh signoff/rxe_cluster_eco2.toml $(@D) \
 	  -D eco_build=$(@D) -D eco_base=$(ECO_CLUSTER_BASE) -D eco_odb=final || { rm -f $@; exit 1; }
 
 # The revision's database under the name that its sign-off reads
