@@ -52,6 +52,28 @@ proc total_negative {} {
   return [expr {[sta::total_negative_slack_cmd max] * 1e12}]
 }
 
+# Worst transition at the loads of the nets into a cell's inputs. A stronger cell loads the cells that drive it: in
+# the layout run of ca4b0b8 a repeater sized from BUFx3 to BUFx12f left its AO222x2 driver's net at 396.5 ps against
+# the 320 ps limit. A swap may not take that transition over ECO_MAX_TRANSITION_PS, nor raise it where it already is.
+set max_transition [expr {[info exists ::env(ECO_MAX_TRANSITION_PS)] ? $::env(ECO_MAX_TRANSITION_PS) : 300.0}]
+
+proc input_transition {name} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [get_property $load slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
 proc swap {name master} {
   replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
 }
@@ -101,13 +123,14 @@ while {[clock seconds] < $size_end} {
       continue
     }
     set current [get_property [get_cells $name] ref_name]
+    set transition_limit [expr {max($max_transition, [input_transition $name])}]
     foreach master [stronger $current] {
       if {$master eq $current} {
         continue
       }
       swap $name $master
       set gain [expr {[get_property $endpoint_pin slack_max] - $slack}]
-      if {$gain > [lindex $best 0]} {
+      if {$gain > [lindex $best 0] && [input_transition $name] <= $transition_limit + 0.1} {
         set new_worst [worst_setup]
         if {$new_worst >= $worst - 0.1 && ([total_negative] > $total + 0.1 || $new_worst > $worst + 0.1)} {
           set best [list $gain $name $master]
