@@ -68,7 +68,7 @@ cluster's ``clk`` pin with theirs. All port budgets count from the mean register
      - Measured
    * - ``clk`` pin to the latest register or SRAM clock pin
      - 595 ps
-     - 580.0 ps (engine 2's configuration registers, flat timing with the 5% derate)
+     - 553.7 ps (engine 2's configuration registers, flat timing with the 5% derate)
    * - ``clk`` pin to each engine's clock pin
      - 245 ps
      - 225.4 to 227.5 ps (the final stage's clock report, extracted, the engines as their timing views, middle of
@@ -81,15 +81,15 @@ cluster's ``clk`` pin with theirs. All port budgets count from the mean register
      - 75.6 ps with the SRAM pins
    * - Skew across the cluster
      - 100 ps
-     - 79.9 ps (500.1 to 580.0 ps)
+     - 77.3 ps (476.4 to 553.7 ps)
    * - Mean arrival at the top's registers
      - none
-     - 490.6 ps (the sign-off run's mean over the top's registers)
+     - 469.5 ps (the final stage's clock report, mean over the top's 3,334 registers)
    * - ``pclk`` pin to any register
      - none
      - about 100 ps (global route)
 
-The measured figures come from the layout run of commit ca4b0b8, read on the extracted final databases by the
+The measured figures come from the layout run of commit 4bb2048, read on the extracted final databases by the
 sign-off command and the project's own checks, and the engines' clock pins by the final stage's clock report. Every figure that includes an SRAM rests on its typical-only view, so all of them are
 estimates. The window is met at both ends: the trunk's twelve SLVT cells bring ``clk`` to the engines' clock pins
 about 17 ps inside the plan's 245 ps. Release 1.0, with the trunk on LVT, read 620.3 ps at the window's end.
@@ -194,8 +194,8 @@ the bump pads, so the drop in the package and in the bumps themselves is not par
        the engines' current spread over their straps (own check)
 
 Each SRAM is counted at 2.5 mW. An engine drew 31.6 mW on the testbench's workload, 28.7 mW of it in the SRAMs
-(estimate, from the SRAMs' typical view). The cluster drew 256.2 mW on the same workload (sign-off's power check in the layout
-run of commit ca4b0b8), an estimate on the same view. The drop figures hold only for
+(estimate, from the SRAMs' typical view). The cluster drew 256.1 mW on the same workload (sign-off's power check in the layout
+run of commit 4bb2048), an estimate on the same view. The drop figures hold only for
 the bump pattern above. If the chip places the cluster so that its bumps fall elsewhere (another pitch or offset, or a
 mirrored cluster), the generator's offsets must be set to match and the top's drop run repeated.
 
@@ -375,8 +375,8 @@ Open points
   the top's share of 2% holds only by that check.
 - The top's flow reads the engines' input paths about 20 ps better than flat timing (half in the port budgets'
   reference, whose engine latency comes from an ideal clock edge at the engine's pin, half inside the engine). Flat
-  timing, which judges them, passes (+1.3 ps setup in func at SS over the whole cluster, +2.1 ps hold at FF, in the
-  layout run of ca4b0b8).
+  timing, which judges them, passes (+4.4 ps setup in func at SS over the whole cluster, +2.1 ps hold at FF, in the
+  layout run of 4bb2048).
 - The bump pattern is our assumption of the chip's array, not the chip's own bump map.
 - Change order 2's top misses setup by 190.7 ps at the slow corner on the arbiter's grant paths, has 5 pins over the
   transition limit at SS and one short on M4 between VDD and a signal net that its routing rounds left, so its

@@ -4,6 +4,71 @@ Closure record
 This record gives, for the base and each revision, the verdict of each level, the commit that built it, what each
 change cost, and what failed or went unchecked.
 
+Layout run of 4bb2048
+---------------------
+
+Every level was laid out again from an empty build folder on 28 December 2026 (08:12 to 14:40 UTC) with the flow of
+commit 4bb2048: the engine (08:12 to 09:55), the cluster (09:55 to 12:30), change order 1's engine (to 11:12) and
+change order 2's synthesis, then change order 2's top stage, the hand-off views and change order 1's stream, and the
+sign-off runs and own checks of ``checks/signoff.sh`` as their inputs were built. The run was stopped at 14:40 UTC,
+during change order 2's timing round and change order 1's top sign-off run, so those two have no verdict here. The
+closure rounds of the base now keep routing out of the tracks along the clock trunk and around supply markers (commit
+04c0253), which moved the cluster's figures a little against the layout run of ca4b0b8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 22 54
+
+   * - Revision
+     - Level
+     - Verdict
+     - What stays open
+   * - base
+     - engine
+     - SIGNOFF PASS (28 pass)
+     - Setup +16.7 ps at SS, hold +2.1 ps at FF, 31.6 mW, drop 0.71%; the same figures as the layout run of abd8422.
+   * - base
+     - cluster
+     - SIGNOFF OPEN (28 pass; ir open)
+     - Setup +17.2 ps at SS, hold +6.5 ps at FF (recorded worst over the modes). The drop run's ``tool:`` row reads
+       3.95% VDD and 3.61% VSS again. DRC, LVS, routing (0 markers), equivalence, RTL equivalence, crossings, bench,
+       gate-level simulation (24 of 24) and mutants (29 of 30, 19 of 20) pass; 256.1 mW. Own checks: flat timing
+       (+4.4 ps setup in func, +2.1 ps hold), the clock window (553.7 ps, skew 77.3 ps), SLVT share, utilization,
+       scan shift, both four-state resets, the reset cones and the feed-point drop (0.97% VDD, 1.71% VSS) pass; the
+       arbiter's ECO reserve fails at +54.4 ps against 100 ps.
+   * - ECO 1
+     - engine
+     - SIGNOFF PASS (29 pass)
+     - ``make eco1-engine`` on the new engine.
+   * - ECO 1
+     - cluster
+     - no verdict (run stopped)
+     - Of the items its sign-off run had reached, 24 passed and the frozen and ir ``tool:`` rows were open; mutants
+       and DRC had not ended. Own checks: flat timing (+7.1 ps setup, +2.4 ps hold), the window (553.7 ps), SLVT
+       share, utilization, scan shift, both four-state resets and the reset cones pass; the clock-path slew check is
+       not applicable.
+   * - ECO 2
+     - engine
+     - SIGNOFF PASS (29 pass)
+     - The engine of ECO 1, judged with the revision's sources.
+   * - ECO 2
+     - cluster
+     - not run
+     - The stage's functional round placed 120 new, resized or moved cells, routed 270 nets (261 inside their old
+       wires' guides) and left 0 router markers; its extraction read -203.7 ps of setup at SS on 89 endpoints and
+       hold +4.9 ps at FF. The timing round, with the flop sizing, the transition guard and 8 threads of commits
+       23cb428 and 4bb2048, had routed two passes (29 markers on 49 nets, then 7 on 6) when the run was stopped. Its
+       own checks and sign-off were not run.
+
+Excerpt of change order 2's functional round (``reports/slack.txt`` of its patched database)::
+
+    start, extracted                 slow  setup     -2.3 ps  hold     27.8 ps
+    round, extracted                 slow  setup   -203.7 ps  hold     26.9 ps
+    round, extracted                 fast  setup    166.0 ps  hold      4.9 ps
+    round, extracted                 failing endpoints: setup 89, hold 0
+
+The picture at the head of the README is the cluster's final database of this run (``make cluster-picture``).
+
 Layout run of ca4b0b8
 ---------------------
 

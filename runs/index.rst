@@ -384,6 +384,17 @@ SRAMs' typical-only view with a 10% derate, so its slacks are estimates.
      - 128 delay cells at the top, 121 of them at the ingress
      - `Closure record <closure.rst>`_
 
+   * - layout run of 4bb2048: every level from an empty build folder; stopped during change order 2's timing round
+     - engine, cluster, ECO 1, ECO 2
+     - final database, sign-off (ECO 2 top: functional round)
+     - engine +16.7; cluster +17.2; flat +4.4 (func); ECO 2 top -203.7 after its functional round
+     - 0
+     - engine +2.1; cluster +6.5; flat +2.1
+     - 0
+     - engines SIGNOFF PASS; cluster SIGNOFF OPEN (tool row only), 0 router markers; ECO 1 top no verdict (stopped)
+     - change order 2's top not finished
+     - `Closure record <closure.rst>`_
+
 Other records: `Engine size against the tail state count <engine_tail_states.rst>`_,
 `Testbench, mutants and coverage <bench.rst>`_, `Sign-off on the placed databases <cluster_signoff_placed.rst>`_ and
 `Engine sign-off on the final database <engine_signoff.rst>`_.

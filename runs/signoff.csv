@@ -1,19 +1,19 @@
 name,figure,value
 rxe_cluster,bench_bytes_per_cycle,7.99
 rxe_cluster,bench_cycles,12271
-rxe_cluster,cell_area_um2,2752.31
+rxe_cluster,cell_area_um2,2749.98
 rxe_cluster,core_area_um2,168907
 rxe_cluster,die_area_um2,169224
 rxe_cluster,excepted_endpoints,543
 rxe_cluster,exceptions,15
-rxe_cluster,hold_slack_ns,0.005417
+rxe_cluster,hold_slack_ns,0.006482
 rxe_cluster,max_delays_ns,2
 rxe_cluster,period_ns,1.25
-rxe_cluster,power_mw,256.168
-rxe_cluster,setup_slack_ns,0.012962
+rxe_cluster,power_mw,256.136
+rxe_cluster,setup_slack_ns,0.017239
 rxe_cluster,synth_cells,13346
 rxe_cluster,timed_endpoints,25938
-rxe_cluster,wire_length_um,359176
+rxe_cluster,wire_length_um,358824
 rxe_cluster-eco1,bench_bytes_per_cycle,7.99
 rxe_cluster-eco1,bench_cycles,12271
 rxe_cluster-eco1,cell_area_um2,2752.31
