@@ -15,7 +15,8 @@ shift 2
 check() {
     rm -rf "$out/routing_check"
     signoff run "$config" -j 2 --only routing --out "$out/routing_check" "$@" > "$out/logs/routing_check.log" 2>&1 || true
-    if ! grep -qE '^(PASS|FAIL) +routing ' "$out/logs/routing_check.log"; then
+    # A check whose failures the pending list names reads OPEN, not FAIL: the items below decide either way
+    if ! grep -qE '^(PASS|FAIL|OPEN) +routing ' "$out/logs/routing_check.log"; then
         echo "mend: the routing check gave no verdict, see $out/logs/routing_check.log" >&2
         exit 1
     fi
