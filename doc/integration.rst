@@ -378,6 +378,6 @@ Open points
   timing, which judges them, passes (+4.4 ps setup in func at SS over the whole cluster, +2.1 ps hold at FF, in the
   layout run of 4bb2048).
 - The bump pattern is our assumption of the chip's array, not the chip's own bump map.
-- Change order 2's top misses setup by 190.7 ps at the slow corner on the arbiter's grant paths, has 5 pins over the
-  transition limit at SS and one short on M4 between VDD and a signal net that its routing rounds left, so its
-  hand-off views (``make handoff-eco2``) come from a database that misses timing and is not clean.
+- Change order 2's top misses setup by 78.7 ps at the slow corner on the arbiter's grant paths and has 2 pins over the
+  transition limit at SS (worst 391.9 ps), in the layout run of 4bb2048. Its routing, DRC and LVS are clean, so its
+  hand-off views (``make handoff-eco2``) come from a clean database that misses timing on those paths.

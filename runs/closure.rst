@@ -7,13 +7,36 @@ change cost, and what failed or went unchecked.
 Layout run of 4bb2048
 ---------------------
 
-Every level was laid out again from an empty build folder on 28 December 2026 (08:12 to 14:40 UTC) with the flow of
-commit 4bb2048: the engine (08:12 to 09:55), the cluster (09:55 to 12:30), change order 1's engine (to 11:12) and
-change order 2's synthesis, then change order 2's top stage, the hand-off views and change order 1's stream, and the
-sign-off runs and own checks of ``checks/signoff.sh`` as their inputs were built. The run was stopped at 14:40 UTC,
-during change order 2's timing round and change order 1's top sign-off run, so those two have no verdict here. The
-closure rounds of the base now keep routing out of the tracks along the clock trunk and around supply markers (commit
+Every level was laid out again from an empty build folder on 28 December 2026 with the flow of commit 4bb2048: the
+engine (08:12 to 09:55 UTC), the cluster (09:55 to 12:30), change order 1's engine (to 11:12) and change order 2's
+synthesis, then change order 2's top stage, the hand-off views and change order 1's stream, and the sign-off runs and
+own checks of ``checks/signoff.sh`` as their inputs were built. The run was stopped at 14:40 UTC and went on in the same
+build folder from 15:18 to 18:40 UTC to finish change order 2's top, its own checks and change order 1's top
+sign-off.
+The closure rounds of the base keep routing out of the tracks along the clock trunk and around supply markers (commit
 04c0253), which moved the cluster's figures a little against the layout run of ca4b0b8.
+
+Change order 2's top stage. The timing round (flop sizing, the 300 ps transition guard and 8 threads, commits 23cb428
+and 4bb2048) had ended at 14:45 UTC with 0 markers of its own router after three passes, and the stop came during the
+sign-off's routing check that follows it (``flow/eco/mend_round.sh``). That step was run again by hand with the stage's
+command:
+
+- The check found 7 markers on M2 (two shorts, one spacing, three end-of-line and one corner spacing) between three
+  flops that the timing round had sized up (``u_event_arbiter.urgent[0]``, ``[3]`` and ``[6]``) and the held wires of
+  three neighbouring nets (``net4122``, ``net7631``, ``eco2_net83``). The round's router routes only the changed nets and
+  does not report held wires that a grown cell now lies under.
+- The check read OPEN rather than FAIL, since the pending list still named routing rows of change order 2, and the mend
+  script took only PASS or FAIL as a verdict, so it stopped with "no verdict". The script now takes OPEN too and lets
+  the check's items decide (commit f4c5b15). That stop also removed the round's database, as the stage's recipe does
+  after a failed mend; the round's last session (fill, database, extraction: ``flow/eco/round_finish.tcl``) was rerun
+  from the round's saved third-pass database and gave the same slack report.
+- The mend round rerouted the three nets in one pass with 0 markers, and the routing check then passed.
+- ``make eco2-cluster handoff eco1-cluster-gds`` then built the rest of the stage, the hand-off views and change
+  order 1's stream from that database. make judges the cluster's final stage by the content of its inputs, the mend
+  script among them, so this make ran with the script as it was before that commit: the cluster's final stage and
+  change order 1's engine stage had run with it, and their routing checks read PASS, which both versions take the
+  same way. The first start of this make, with the new script in place, began the cluster's final stage again and was
+  stopped within two minutes, before it wrote anything.
 
 .. list-table::
    :header-rows: 1
@@ -42,30 +65,62 @@ closure rounds of the base now keep routing out of the tracks along the clock tr
      - ``make eco1-engine`` on the new engine.
    * - ECO 1
      - cluster
-     - no verdict (run stopped)
-     - Of the items its sign-off run had reached, 24 passed and the frozen and ir ``tool:`` rows were open; mutants
-       and DRC had not ended. Own checks: flat timing (+7.1 ps setup, +2.4 ps hold), the window (553.7 ps), SLVT
-       share, utilization, scan shift, both four-state resets and the reset cones pass; the clock-path slew check is
-       not applicable.
+     - SIGNOFF OPEN (28 pass; frozen and ir open)
+     - The base top with the revised engine, 0 cells changed at the top; frozen and ir stay ``tool:`` rows (tried again:
+       the same message, and 3.95% VDD and 3.62% VSS). Setup +17.2 ps, hold +6.5 ps, mutants 29 of 30 and 19 of 20,
+       DRC and LVS clean. Own checks: flat timing (+7.1 ps setup, +2.4 ps hold), the window (553.7 ps), SLVT share,
+       utilization, scan shift, both four-state resets and the reset cones pass; the clock-path slew check is not
+       applicable.
    * - ECO 2
      - engine
      - SIGNOFF PASS (29 pass)
      - The engine of ECO 1, judged with the revision's sources.
    * - ECO 2
      - cluster
-     - not run
-     - The stage's functional round placed 120 new, resized or moved cells, routed 270 nets (261 inside their old
-       wires' guides) and left 0 router markers; its extraction read -203.7 ps of setup at SS on 89 endpoints and
-       hold +4.9 ps at FF. The timing round, with the flop sizing, the transition guard and 8 threads of commits
-       23cb428 and 4bb2048, had routed two passes (29 markers on 49 nets, then 7 on 6) when the run was stopped. Its
-       own checks and sign-off were not run.
+     - SIGNOFF OPEN (27 pass; slack, electrical, ir open)
+     - 117 cells added, 103 resized and 53 moved at the top (220 of 400). Routing (0 markers after the mend round),
+       DRC, LVS, frozen, equivalence, crossings, bench, gate-level simulation (24 of 24) and mutants (29 of 30, 19 of
+       20) pass; hold +5.5 ps at FF, 256.2 mW. Setup -78.7 ps at SS in func on 38 grant endpoints (-1.01 ns in all,
+       ``g_slice[5]`` out_valid to ``m_evt_data[22]``), 133.1 ps below the base's worst grant endpoint; 2 pins over
+       the transition limit at SS (``place3621/A`` 391.9 ps, ``place3632/A`` 348.4 ps), both repeaters that the timing
+       round sized from BUFx3 to BUFx12f, whose drivers' nets its 300 ps guard judged before they were routed again;
+       the drop run's ``tool:`` row. Own checks: flat timing fails on the same grant paths (-78.7 ps in func at SS;
+       +109.8 ps and +118.7 ps in the test modes; hold +2.4 ps); the window (553.5 ps, skew 76.9 ps), SLVT share and
+       utilization pass; the clock-path slew check is not applicable; scan shift (36
+       chains), both four-state resets and the reset cones pass.
 
-Excerpt of change order 2's functional round (``reports/slack.txt`` of its patched database)::
+Against release 1.1 (-143.2 ps, 32 transition pins, the window at 595.6 ps) change order 2's top is clean and better on
+each figure. The short between VDD and ``_12264_`` of the layout run of ca4b0b8 did not recur in this run, whose
+rounds keep routing out of the tracks around supply markers and along the clock trunk (commit 04c0253); whether that
+or the new base's other routing made the difference was not traced. The window's 16.7 ps over the base in that run is gone too (553.5 ps against the base's 553.7 ps);
+its cause was not traced then and was not traced here.
 
-    start, extracted                 slow  setup     -2.3 ps  hold     27.8 ps
-    round, extracted                 slow  setup   -203.7 ps  hold     26.9 ps
-    round, extracted                 fast  setup    166.0 ps  hold      4.9 ps
-    round, extracted                 failing endpoints: setup 89, hold 0
+Excerpt of change order 2's timing round (``reports/slack.txt``; "start" is the functional round's database)::
+
+    start, extracted                 slow  setup   -203.7 ps  hold     26.9 ps
+    round, extracted                 slow  setup    -78.8 ps  hold     25.5 ps
+    round, extracted                 fast  setup    166.0 ps  hold      5.5 ps
+    round, extracted                 failing endpoints: setup 39, hold 0
+
+Excerpt of the routing check before and after the mend round (``flow/eco/mend_round.sh``)::
+
+    OPEN  routing      5 of 9 items passed, 486 s
+            fail rules/Short/M2: 2 ... inst:u_event_arbiter.urgent[6]$_SDFF_PN0_ and net7631 at 412.100 143.523 um, ...
+    mend: 3 nets of 7 markers routed again
+    round    3.5 min  detailed route, pass 1: 3 nets routed afresh, 0 let go, 0 markers on 0 nets
+    mend: no router marker after the mend round
+
+Excerpt of change order 2's top sign-off::
+
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed, 6330 s
+    OPEN  slack        59 of 60 items passed
+            fail setup/func/SS: -0.078681 ns (at least 0), g_slice[5].u_event_slice.out_valid$_SDFF_PN0_/QN to
+            u_event_arbiter.m_evt_data[22]$_DFF_P_/D; 38 of 8516 endpoints miss, by 1.013 ns in all
+    OPEN  electrical   13 of 19 items passed
+            fail slew/func/SS: 2 pins over; worst place3621/A 0.392 ns (at most 0.32), place3632/A 0.3484 ns
+    SIGNOFF OPEN rxe_cluster-eco2 (not signed off): 27 passed; open: ir, slack, electrical
 
 The picture at the head of the README is the cluster's final database of this run (``make cluster-picture``).
 

@@ -384,15 +384,15 @@ SRAMs' typical-only view with a 10% derate, so its slacks are estimates.
      - 128 delay cells at the top, 121 of them at the ingress
      - `Closure record <closure.rst>`_
 
-   * - layout run of 4bb2048: every level from an empty build folder; stopped during change order 2's timing round
+   * - layout run of 4bb2048: every level from an empty build folder, change order 2's top finished after a stop
      - engine, cluster, ECO 1, ECO 2
-     - final database, sign-off (ECO 2 top: functional round)
-     - engine +16.7; cluster +17.2; flat +4.4 (func); ECO 2 top -203.7 after its functional round
+     - final database, sign-off
+     - engine +16.7; cluster +17.2; flat +4.4 (func); ECO 2 top -78.7 (38 grant endpoints)
+     - ECO 2 top -1,012.5
+     - engine +2.1; cluster +6.5; flat +2.1; ECO 2 top +5.5
      - 0
-     - engine +2.1; cluster +6.5; flat +2.1
-     - 0
-     - engines SIGNOFF PASS; cluster SIGNOFF OPEN (tool row only), 0 router markers; ECO 1 top no verdict (stopped)
-     - change order 2's top not finished
+     - 0 markers, DRC and LVS clean at every level and revision; engines SIGNOFF PASS; cluster and ECO 1 top SIGNOFF OPEN (tool rows only); ECO 2 top SIGNOFF OPEN (slack, transition, tool row)
+     - ECO 2 top: 117 cells added, 103 resized, 53 moved
      - `Closure record <closure.rst>`_
 
 Other records: `Engine size against the tail state count <engine_tail_states.rst>`_,

@@ -16,34 +16,34 @@ rxe_cluster,timed_endpoints,25938
 rxe_cluster,wire_length_um,358824
 rxe_cluster-eco1,bench_bytes_per_cycle,7.99
 rxe_cluster-eco1,bench_cycles,12271
-rxe_cluster-eco1,cell_area_um2,2752.31
+rxe_cluster-eco1,cell_area_um2,2749.98
 rxe_cluster-eco1,core_area_um2,168907
 rxe_cluster-eco1,die_area_um2,169224
 rxe_cluster-eco1,excepted_endpoints,543
 rxe_cluster-eco1,exceptions,15
-rxe_cluster-eco1,hold_slack_ns,0.005417
+rxe_cluster-eco1,hold_slack_ns,0.006482
 rxe_cluster-eco1,max_delays_ns,2
 rxe_cluster-eco1,period_ns,1.25
-rxe_cluster-eco1,power_mw,256.194
-rxe_cluster-eco1,setup_slack_ns,0.012962
+rxe_cluster-eco1,power_mw,256.162
+rxe_cluster-eco1,setup_slack_ns,0.017239
 rxe_cluster-eco1,synth_cells,13346
 rxe_cluster-eco1,timed_endpoints,25938
-rxe_cluster-eco1,wire_length_um,359176
+rxe_cluster-eco1,wire_length_um,358824
 rxe_cluster-eco2,bench_bytes_per_cycle,7.99
 rxe_cluster-eco2,bench_cycles,12271
-rxe_cluster-eco2,cell_area_um2,2786.65
+rxe_cluster-eco2,cell_area_um2,2778.36
 rxe_cluster-eco2,core_area_um2,168907
 rxe_cluster-eco2,die_area_um2,169224
 rxe_cluster-eco2,excepted_endpoints,543
 rxe_cluster-eco2,exceptions,15
-rxe_cluster-eco2,hold_slack_ns,0.000105
+rxe_cluster-eco2,hold_slack_ns,0.005541
 rxe_cluster-eco2,max_delays_ns,2
 rxe_cluster-eco2,period_ns,1.25
-rxe_cluster-eco2,power_mw,256.227
-rxe_cluster-eco2,setup_slack_ns,-0.190743
+rxe_cluster-eco2,power_mw,256.181
+rxe_cluster-eco2,setup_slack_ns,-0.078681
 rxe_cluster-eco2,synth_cells,13409
 rxe_cluster-eco2,timed_endpoints,25986
-rxe_cluster-eco2,wire_length_um,367543
+rxe_cluster-eco2,wire_length_um,366516
 rxe_engine,bench_bytes_per_cycle,7.99
 rxe_engine,bench_cycles,12271
 rxe_engine,cell_area_um2,4131.35

@@ -14,16 +14,16 @@ The specification is in `doc/spec.rst`, the ports and registers in `doc/interfac
 
 ## Status
 
-Every level was laid out again from an empty build folder on 28 December 2026 (08:12 to 14:40 UTC) with the flow of
-commit 4bb2048 (the layout run of 4bb2048): `make engine-views`, `make cluster-gds`, `make eco1-engine`, change order
-2's synthesis, then `make eco2-cluster handoff eco1-cluster-gds`, and the sign-off runs and own checks of
-`checks/signoff.sh`, each started with the same commands as soon as its inputs were built. The RTL is that of the reset
-mend (record "Reset assertion at the top"). Change order 2's top stage had not finished when the run was stopped (its
-timing round was in its third detailed-route pass), so that revision's top has no figures from this run and its
-sign-off was not run; the last complete figures of that top are those of the layout run of ca4b0b8, on the earlier
-base. It is not a release run: `make signoff` was not run from start to end. The SRAMs have a typical-only timing
-view, so every timing figure that touches them is an estimate. `runs/signoff.csv` holds the figures that the sign-off
-runs recorded.
+Every level was laid out again from an empty build folder on 28 December 2026 (08:12 to 18:40 UTC, stopped from 14:40
+to 15:18 and then finished in the same build folder) with the flow of commit 4bb2048 (the layout run of 4bb2048):
+`make engine-views`, `make cluster-gds`, `make eco1-engine`, change order 2's synthesis, then `make eco2-cluster
+handoff eco1-cluster-gds`, and the sign-off runs and own checks of `checks/signoff.sh`, each started with the same
+commands as soon as its inputs were built. Change order 2's mend step (the sign-off's routing check and the round that
+reroutes its markers' nets) ran by hand with the stage's command and the mend script of commit f4c5b15, which takes
+the check's OPEN verdict too; every other stage ran at 4bb2048. The RTL is that of the reset mend (record "Reset
+assertion at the top"). It is not a release run: `make signoff` was not run from start to end. The SRAMs have a
+typical-only timing view, so every timing figure that touches them is an estimate. `runs/signoff.csv` holds the
+figures that the sign-off runs recorded.
 - Engine (`rxe_engine`): SIGNOFF PASS with 28 checks; setup +16.7 ps at SS, hold +2.1 ps at FF, 0 router markers, DRC
   and LVS clean, 31.6 mW, drop 0.71%.
 - Cluster (`rxe_cluster`): SIGNOFF OPEN with 28 checks passing; open only the drop run's `tool:` row (tried again:
@@ -32,47 +32,49 @@ runs recorded.
   equivalence against synthesis and RTL, crossings, the bench on RTL, gate-level simulation (24 of 24) and mutants
   (29 of 30, 19 of 20) pass; 256.1 mW on the bench's workload (estimate).
 - Change order 1: the engine (`make eco1-engine`) signs off with SIGNOFF PASS and 29 checks. The top, the base top
-  with the revised engine in its stream and views: its sign-off run had not ended when the run was
-  stopped (mutants and DRC were still running); of the items it had reached, 24 passed and only the frozen check's and
-  the drop run's `tool:` rows were open (its database is a byte copy of the base's). It has no verdict from this run; in the layout run of ca4b0b8 it read SIGNOFF OPEN with 28
-  checks passing.
+  with the revised engine in its stream and views, reads SIGNOFF OPEN with 28 checks passing; open are only the frozen
+  check's and the drop run's `tool:` rows (its database is a byte copy of the base's; tried again, same message and
+  3.95% / 3.62%). Setup +17.2 ps, hold +6.5 ps, DRC and LVS clean.
 - Change order 2: the engine (the layout of change order 1, judged with the revision's sources) signs off with SIGNOFF
-  PASS and 29 checks. The top (`make eco2-cluster`) is open: in this run the stage's functional round placed and
-  routed the patch on the new base with 0 router markers and read -203.7 ps of setup at SS on 89 grant endpoints
-  before its timing round, which was cut off. The stage's new attempts on the open items (the timing round may size
-  the scan flops that launch the grant paths, refuses a swap that takes its drivers' nets over 300 ps of transition,
-  and routes at 8 threads with keep-outs along the clock trunk and around supply markers, commits 04c0253 to 4bb2048)
-  are therefore not yet judged. The last complete figures (layout run of ca4b0b8): SIGNOFF FAIL with 24 checks
-  passing, setup -190.7 ps on the arbiter's grant paths (release 1.1: -143.2 ps), 5 transition pins (worst
-  396.5 ps), one short on M4 between VDD and `_12264_`, and the window at 596.7 ps against 595 (release 1.1:
-  595.6 ps). All of it is in `signoff/pending`.
+  PASS and 29 checks. The top (`make eco2-cluster`: 117 cells added, 103 resized and 53 moved at the top, 220 of the
+  400 allowed) reads SIGNOFF OPEN with 27 checks passing: routing (0 markers), DRC, LVS, frozen, equivalence,
+  crossings, bench, gate-level simulation and mutants pass, hold +5.5 ps at FF. Open: setup -78.7 ps at SS in func on
+  the arbiter's grant paths (38 endpoints; release 1.1: -143.2 ps), 2 pins over the 320 ps transition limit at SS
+  (worst 391.9 ps; release 1.1: 32 pins), and the drop run's `tool:` row. Each is in `signoff/pending` with its cause.
 - Own checks at the base: flat timing passes in every mode at SS and FF (setup +4.4 ps in func, +108.6 ps in capture,
   +118.2 ps in shift; hold +2.1 ps), the clock window passes (553.7 ps against 595, skew 77.3 ps from 476.4 ps, limit
   100; each engine 75.6 ps against 80), SLVT share, utilization, scan shift, both four-state resets, the reset cones
   and the feed-point drop pass, and the clock-path slew check is not applicable (the SDC sets no clock-path
   transition limit). The arbiter's ECO reserve fails at +54.4 ps against 100 ps. Change order 1: flat timing (+7.1 ps
   setup, +2.4 ps hold), the window (553.7 ps), SLVT share, utilization, scan shift, both four-state resets and the
-  reset cones pass. Change order 2's own checks were not run in this run.
+  reset cones pass. Change order 2: flat timing fails on the grant paths (-78.7 ps in func at SS; +109.8 ps and
+  +118.7 ps in the test modes; hold +2.4 ps), and the window (553.5 ps, skew 76.9 ps), SLVT share and utilization
+  pass, as do scan shift (36 chains), both four-state resets and the reset cones; the clock-path slew check is not
+  applicable.
 - The reset checks: `make reset-spread` and the cluster bench's `reset_core +reset_ingress` fail on the RTL before the
   mend and pass on it; `make check-reset-cones` fails on that RTL on the 52 flops of the APB request and passes on this
   one (70 register groups reached, every one cleared by its reset or allowed with a reason).
-- CI (`.ci/run` on a clean clone, empty HOME) passed 14 of 14 on commit 4bb2048; the later commits change only
-  documents, the pending list, the layout picture and the recorded figures.
+  The mend was laid out by a new layout run of every level, not by an ECO on routed databases, so the tree holds no
+  ECO script or metal change for it.
+- CI (`.ci/run` on a clean clone, empty HOME) passed 14 of 14 on commit 4bb2048; it was run again on the commit that
+  carries these figures, see below.
 - Known and left: the comment at the head of `flat_mean_reference` in `flow/cluster/flat_mean.tcl` says that sign-off
   reads the cluster flat; the sign-off command reads the engines as timing views. The file is an input of every
-  cluster stage, so the comment was left for the next layout run.
+  cluster stage, so the comment was left for the next layout run. Change order 2's timing round routes only its
+  changed nets, and its own router does not report held wires that a cell it sized up now lies under (7 M2 markers at
+  three sized flops in this run); the mend step after it finds and reroutes them.
 
-| target | specification | measured (layout run of 4bb2048; change order 2's top from the layout run of ca4b0b8) | state |
+| target | specification | measured (layout run of 4bb2048) | state |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1,250 ps | engine +16.7 ps; cluster +17.2 ps; flat +4.4 ps (func), +108.6 ps in the test modes; change order 2's top -190.7 ps on the grant paths | met at the base and change order 1, open at change order 2 |
-| hold at FF, every mode | met | engine +2.1 ps; cluster +6.5 ps; flat +2.1 ps; change order 2's top +0.1 ps | met |
-| insertion, cluster pin to flop / inside an engine | 595 ps / 350 ps | 553.7 ps (flat, own check; change order 2's top 596.7 ps) / 318.5 ps | met at the base and change order 1, open at change order 2 |
+| core clock, setup at SS with 5% OCV | 1,250 ps | engine +16.7 ps; cluster +17.2 ps; flat +4.4 ps (func), +108.6 ps in the test modes; change order 2's top -78.7 ps on the grant paths | met at the base and change order 1, open at change order 2 |
+| hold at FF, every mode | met | engine +2.1 ps; cluster +6.5 ps; flat +2.1 ps; change order 2's top +5.5 ps (flat +2.4 ps) | met |
+| insertion, cluster pin to flop / inside an engine | 595 ps / 350 ps | 553.7 ps (flat, own check; change order 2's top 553.5 ps) / 318.5 ps | met |
 | skew per engine / across the cluster | 80 ps / 100 ps | 75.6 ps with the SRAM pins (75.8 ps in place) / 77.3 ps (476.4 to 553.7 ps) | met |
 | engine clock entry from the cluster pin | 245 ps | 225.4 to 227.5 ps at the engines' clock pins (final stage's clock report, middle of early and late) | met |
 | SLVT share | at most 25% | 2 cells in the engine, the trunk's 12 at the top (0.1%) | met |
 | static IR drop per rail | 1% engine, 2% top | engine 0.71%; top 3.95% VDD and 3.61% VSS as the drop run models the engines, 0.97% VDD and 1.71% VSS at the worst feed point (own check) | met at the engine, open at the top (tool) |
-| transition | 320 ps | both levels of the base and change order 1 met; change order 2's top: 5 pins at SS, worst 396.5 ps | met at the base and change order 1, open at change order 2 |
-| DRC, LVS, routing | clean | engines, the cluster and change order 1's top: DRC and LVS clean, 0 router markers; change order 2's top: 1 short on M4 (VDD and `_12264_`) | met at the base and change order 1, open at change order 2 |
+| transition | 320 ps | both levels of the base and change order 1 met; change order 2's top: 2 pins at SS, worst 391.9 ps | met at the base and change order 1, open at change order 2 |
+| DRC, LVS, routing | clean | every level of the base and both revisions: DRC and LVS clean, 0 router markers | met |
 | throughput | 7.84 bytes/cycle | 7.99 | met in RTL simulation |
 | scan shift, four-state reset | every chain, no unknown control output | engine 4 chains, cluster 36 chains, both resets pass at both levels, at the base and both revisions | met |
 | mutants, both levels | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 at both levels (the sign-off runs of the layout run of 4bb2048) | met |
