@@ -56,8 +56,8 @@ figures that the sign-off runs recorded.
   one (70 register groups reached, every one cleared by its reset or allowed with a reason).
   The mend was laid out by a new layout run of every level, not by an ECO on routed databases, so the tree holds no
   ECO script or metal change for it.
-- CI (`.ci/run` on a clean clone, empty HOME) passed 14 of 14 on commit 4bb2048; it was run again on the commit that
-  carries these figures, see below.
+- CI (`.ci/run` on a clean clone, empty HOME) passed 14 of 14 on commit 237cd0f in 1,229 s; the later commit
+  changes only this line.
 - Known and left: the comment at the head of `flat_mean_reference` in `flow/cluster/flat_mean.tcl` says that sign-off
   reads the cluster flat; the sign-off command reads the engines as timing views. The file is an input of every
   cluster stage, so the comment was left for the next layout run. Change order 2's timing round routes only its
