@@ -18,7 +18,7 @@ The closure rounds of the base keep routing out of the tracks along the clock tr
 
 Change order 2's top stage. The timing round (flop sizing, the 300 ps transition guard and 8 threads, commits 23cb428
 and 4bb2048) had ended at 14:45 UTC with 0 markers of its own router after three passes, and the stop came during the
-sign-off's routing check that follows it (``flow/eco/mend_round.sh``). That step was run again by hand with the stage's
+sign-off's routing check that follows it (``flow/eco/mend_round.sh``). That step was run again outside make with the stage's
 command:
 
 - The check found 7 markers on M2 (two shorts, one spacing, three end-of-line and one corner spacing) between three

@@ -19,7 +19,7 @@ to 15:18 and then finished in the same build folder) with the flow of commit 4bb
 `make engine-views`, `make cluster-gds`, `make eco1-engine`, change order 2's synthesis, then `make eco2-cluster
 handoff eco1-cluster-gds`, and the sign-off runs and own checks of `checks/signoff.sh`, each started with the same
 commands as soon as its inputs were built. Change order 2's mend step (the sign-off's routing check and the round that
-reroutes its markers' nets) ran by hand with the stage's command and the mend script of commit f4c5b15, which takes
+reroutes its markers' nets) ran outside make with the stage's command and the mend script of commit f4c5b15, which takes
 the check's OPEN verdict too; every other stage ran at 4bb2048. The RTL is that of the reset mend (record "Reset
 assertion at the top"). It is not a release run: `make signoff` was not run from start to end. The SRAMs have a
 typical-only timing view, so every timing figure that touches them is an estimate. `runs/signoff.csv` holds the
@@ -56,8 +56,8 @@ figures that the sign-off runs recorded.
   one (70 register groups reached, every one cleared by its reset or allowed with a reason).
   The mend was laid out by a new layout run of every level, not by an ECO on routed databases, so the tree holds no
   ECO script or metal change for it.
-- CI (`.ci/run` on a clean clone, empty HOME) passed 14 of 14 on commit 237cd0f in 1,229 s; the later commit
-  changes only this line.
+- CI (`.ci/run` on a clean clone, empty HOME) passed 14 of 14 on commit 237cd0f in 1,229 s; the later commits
+  change only wording in the README and the closure record.
 - Known and left: the comment at the head of `flat_mean_reference` in `flow/cluster/flat_mean.tcl` says that sign-off
   reads the cluster flat; the sign-off command reads the engines as timing views. The file is an input of every
   cluster stage, so the comment was left for the next layout run. Change order 2's timing round routes only its
